@@ -23,10 +23,15 @@ set_input_delay {*}$sample_outside -max 220.0 [get_ports {fe_i[*] fe_q[*]}]
 set_input_delay {*}$sample_outside -min 2.0 [get_ports {fe_i[*] fe_q[*]}]
 
 # SPI
-# The host changes MOSI and CS_N on the falling edge and MISO is sampled on the rising edge.
+# The host changes MOSI on the falling edge, and MOSI is sampled on the rising edge.
 set spi_outside [at_mean_arrival spi_sclk]
-set_input_delay {*}$spi_outside -clock_fall -max 16.0 [get_ports {spi_mosi spi_cs_n}]
-set_input_delay {*}$spi_outside -clock_fall -min 0.0 [get_ports {spi_mosi spi_cs_n}]
+set_input_delay {*}$spi_outside -clock_fall -max 16.0 [get_ports spi_mosi]
+set_input_delay {*}$spi_outside -clock_fall -min 0.0 [get_ports spi_mosi]
+
+# Chip select changes while SCLK is idle, and the host holds it 24 ns ahead of the first
+# rising edge, so its delay counts from the rising edge that starts the period.
+set_input_delay {*}$spi_outside -max 16.0 [get_ports spi_cs_n]
+set_input_delay {*}$spi_outside -min 0.0 [get_ports spi_cs_n]
 set_output_delay {*}$spi_outside -max 8.0 [get_ports spi_miso]
 set_output_delay {*}$spi_outside -min 0.0 [get_ports spi_miso]
 

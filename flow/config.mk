@@ -43,14 +43,14 @@ export SYNTH_MEMORY_MAX_BITS = 16384
 
 # Floorplan
 export DIE_AREA = 0 0 3150 3150
-export CORE_AREA = 400.32 400.68 2750.40 2751.84
+export CORE_AREA ?= 449.76 449.82 2700.48 2702.70
 export FOOTPRINT_TCL = $(FLOW_DIR)/pad.tcl
 export DONT_BUFFER_PORTS = 1
 export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl
 export ACQ_ARRANGEMENT ?= columns
-export ACQ_CHANNEL = 80
+export ACQ_CHANNEL ?= 60
 export ACQ_MOUTH = 60
 export ACQ_MOUTH_DENSITY = 40
 export ACQ_HALO = 20

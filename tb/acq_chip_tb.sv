@@ -11,6 +11,7 @@ module acq_chip_tb;
   localparam real FE_CHANGE_FRACTION = 0.41;
   localparam real SPI_HALF_NS = 20.0;
   localparam real SPI_MOSI_DELAY_NS = 16.0;
+  localparam real SPI_CS_SETUP_NS = 24.0;
   localparam int  SAMPLES = 32768;
   localparam int  FIRST_SAMPLE_EDGE = 2;
   localparam int  SEARCH_LIMIT_16 = 510_000;
@@ -199,10 +200,11 @@ module acq_chip_tb;
       miso_pull = frame_count[0];
       frame_count++;
 
-      // Frame, MOSI changed 16 ns after each falling edge
+      // Frame, chip select 24 ns ahead of the first rising edge and MOSI changed 16 ns
+      // after each falling edge
       spi_cs_n = 1'b0;
       spi_mosi = stream[63];
-      #(SPI_HALF_NS);
+      #(SPI_CS_SETUP_NS);
       for (int bit_index = 0; bit_index < request.bits; bit_index++) begin
         spi_sclk = 1'b1;
         miso_bit = spi_miso;
