@@ -96,9 +96,10 @@ run that covers it. Bench runs are named by their plusargs.
      - Two macro columns need 2,240 to 2,280 um with 80 um channels, and 40 um
        channels do not route beside a stack of ten SRAMs.
      - serious
-     - The core side is set from the first synthesis. Two arrangements are
-       placed, and the one with no overflow and better slow-corner timing
-       that fits the 52% square is kept.
+     - Two arrangements are placed, and the columns, with no overflow and
+       better slow-corner timing, are kept. At RTL freeze the core is set to
+       the 52% square of 2250.7 um with 60 um channels and a density limit
+       at each channel's mouth.
      - Floorplan records in runs/, the floorplan check in CI.
    * - 11
      - The 1024x64 inputs need 0.85 to 1.05 ns of hold at the slow corner, up

@@ -867,17 +867,19 @@ Floorplan
 
 The die is 3150 um square. The I/O cells stand behind the 70 um bond pads and
 the 70 um seal-ring margin, and are 180 um deep, so the pad ring ends 320 um
-from the die edge. The core is a square of 2350.08 x 2351.16 um (4896 sites by
-622 rows) with its lower-left corner at (400.32, 400.68). The 80 um between the
-core and the pad ring hold the core ring and the pad connections.
+from the die edge. The core is a square of 2271.84 x 2271.78 um (4733 sites by
+601 rows) with its lower-left corner at (439.20, 438.48), fixed at RTL freeze.
+The 118 um between the core and the pad ring hold the core ring and the pad
+connections.
 
 Core size
 ~~~~~~~~~
 
-The core is sized from the synthesized cell area, grown by everything that
-the flow adds after synthesis, at 52% of the area that the SRAMs and their
-halos leave. The figures are those of the RTL with ``DOPPLER_OUTPUTS`` = 8
-(run ``columns-3``), with the ABC buffers and the tie cells counted apart.
+The core is a square at 52% utilization of the area that the SRAMs and their
+halos leave. Before layout it was sized from the synthesized cell area, grown
+by everything that the flow adds after synthesis. The figures of that estimate
+are those of the RTL with ``DOPPLER_OUTPUTS`` = 8 (run ``columns-3``), with the
+ABC buffers and the tie cells counted apart.
 
 .. list-table::
    :header-rows: 1
@@ -913,17 +915,37 @@ halos leave. The figures are those of the RTL with ``DOPPLER_OUTPUTS`` = 8
      -
      - 774,000
 
-At 52% these cells need 1,488,500 um2 of free core. The thirteen SRAMs with
-their 20 um halos, clipped to the core and without double counting where
-halos meet, cover 3,523,200 um2, so the 52% square is 2239 um on a side. The
-west column does not fit in it: six SRAMs of 336.46 um, three 80 um channels
-and the 40 um between BANK5 and BANK6 take 2299 um, and the gap for the
-front-end and clock nets needs about 50 um more. The core is therefore set by
-the column at 2350 um, and the cells fill about 39% of its free area (36.1%
-after electrical repair in run ``columns-3``). With 16 Doppler outputs, as in
-the first synthesis (run ``synth-first``), the same sum gave a 2333 um
-square, which the column nearly filled. The floorplan check recomputes the
-utilization from every placed database and fails above 52%.
+With 80 um channels, 20 um halos and 40 um between SRAMs whose backs meet,
+the west column alone needs 2299 um, so the first layouts used a 2350 um core,
+in which the cells filled 36.4% of the free area (run ``columns-3``). At RTL
+freeze (commit 9d4b003) the core was set from the cell area of the built clock
+tree of run ``columns-4``, 813,443 um2, which the tree, scan and repairs had
+already grown.
+
+The channels must stay 80 um wide. Each carries the data, address and control
+nets of two SRAMs, up to about 270 of them, out of its mouth on Metal3 and
+Metal5, and a 60 um channel has about 220 horizontal tracks at the routing
+adjustments. With 60 um channels and 20 um halos on a 2252.88 um core, global
+routing overflowed 1,426 times, mostly at the mouths of the WORK0 to WORK1,
+BUF0 to BUF1 and BANK4 to BANK5 channels (run ``frozen-60``). The outline
+therefore comes from wider halos and closer backs instead. Each SRAM keeps
+cells 30 um away, which leaves the 20 um in the middle of each channel for the
+wrappers' output registers, and two SRAMs whose backs meet stand 10 um apart
+inside their overlapping halos. The west column then needs 2268.76 um and the
+east column 2259.86 um. On a core of side S the SRAMs and halos keep out
+
+* west: 814.90 um x (S - 60 um), the column less the 20 um free strip of each
+  of its three channels,
+* east: 814.86 um x 2179.86 um, the column less three free strips and the
+  CODE to BANK0 channel with the gap.
+
+The free area S^2 - 814.90 (S - 60) - 1,776,300 um2 equals 813,443 / 0.52 =
+1,564,300 um2 at S = 2266.9 um, which the west column just exceeds. The core
+is 4733 sites wide and 601 rows high, 2271.84 x 2271.78 um, so that the gaps
+are 3.0 um in the west and 11.9 um in the east, and the cells of run
+``columns-4`` fill 51.4% of the free area. The floorplan check recomputes the
+utilization from every placed database, and ``check-utilization`` holds the
+routed database between 50% and 54%.
 
 SRAM columns
 ~~~~~~~~~~~~
@@ -932,7 +954,7 @@ The SRAMs stand in two columns against the west and east core edges, flush
 with the edge, and every pair turns its pin edge to a shared horizontal
 channel of 80 um. The pins lie on the long bottom edge in orientation R0, so
 an SRAM whose pins face north is mirrored about the x axis (MX). Two SRAMs
-whose backs meet are 40 um apart, which their halos fill.
+whose backs meet are 10 um apart, inside their halos.
 
 .. list-table::
    :header-rows: 1
@@ -948,16 +970,16 @@ whose backs meet are 40 um apart, which their halos fill.
        (north)
 
 The height that is left in each column goes to its gap. In the west the gap
-between BUF1 and BANK4 is 52 um high and carries the front-end, reset and
-clock nets from the west pads into the core, with the ``clk_core`` trunk. In
-the east the channel between CODE and BANK0 is widened to 111 um and also
-carries the SPI nets. The logic fills the central column, 750 um wide, into
-which every channel opens. The placer puts the capture logic and the FFT near
+between BUF1 and BANK4 is 3.0 um high, so the front-end, reset and clock nets
+from the west pads, with the ``clk_core`` trunk, take the BUF0 to BUF1 and
+BANK4 to BANK5 channels. In the east the channel between CODE and BANK0 is
+widened to 92 um and also carries the SPI nets. The logic fills the central
+column, 702 um wide, into which every channel opens. The placer puts the capture logic and the FFT near
 the north end, where BUF0, BUF1, WORK0, WORK1 and CODE are, and the combiner
 between the banks. No signal crosses an SRAM: the global routes of run
 ``columns-2`` have no segment over an SRAM's interior.
 
-Each SRAM has a 20 um halo, kept by a placement blockage and by cutting the
+Each SRAM has a 30 um halo, kept by a placement blockage and by cutting the
 cell rows under the SRAM and its halo. The cells that remain in a channel are
 mostly the wrappers' output registers, which belong next to the pins. Where
 a channel opens into the central column, a partial blockage holds the cell
@@ -1047,8 +1069,8 @@ ring, 6 mV for the mesh, 2 mV for the via stacks, rails and SRAM straps, and
 * Mesh. The TopMetal2 straps act as a sheet of 0.0145 x 75.6 / 10 =
   0.11 ohm/square across the core. Half of the current enters from each of
   the east and west rings, crosses the 784 um of an SRAM column and spreads
-  over the 750 um central column:
-  (46.3 mA / 2351 um) x 0.11 x (784 + 750 / 8) um = 1.9 mV. The TopMetal1
+  over the 702 um central column:
+  (46.3 mA / 2272 um) x 0.11 x (784 + 702 / 8) um = 2.0 mV. The TopMetal1
   straps (0.53 ohm/square) carry current from the north and south rings in
   parallel and lower this further.
 * Rails. A Metal1 rail feeds 37.8 um on each side of a TopMetal1 strap. At

@@ -43,17 +43,18 @@ export SYNTH_MEMORY_MAX_BITS = 16384
 
 # Floorplan
 export DIE_AREA = 0 0 3150 3150
-export CORE_AREA ?= 449.76 449.82 2700.48 2702.70
+export CORE_AREA ?= 439.20 438.48 2711.04 2710.26
 export FOOTPRINT_TCL = $(FLOW_DIR)/pad.tcl
 export DONT_BUFFER_PORTS = 1
 export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl
 export ACQ_ARRANGEMENT ?= columns
-export ACQ_CHANNEL ?= 60
+export ACQ_CHANNEL ?= 80
+export ACQ_BACK ?= 10
 export ACQ_MOUTH = 60
 export ACQ_MOUTH_DENSITY = 40
-export ACQ_HALO = 20
+export ACQ_HALO ?= 30
 export MACRO_PLACE_HALO = $(ACQ_HALO) $(ACQ_HALO)
 export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
 

@@ -2,7 +2,7 @@
 
 FLOW_THREADS ?= 8
 ARRANGEMENT ?= columns
-FLOW_VARIANT ?= $(ARRANGEMENT)
+FLOW_VARIANT ?= frozen
 FLOW_WORK = $(CURDIR)/build/flow
 FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/acq_chip/$(FLOW_VARIANT)
 FLOW_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/acq_chip/$(FLOW_VARIANT)

@@ -4,6 +4,7 @@ source flow/open_placed.tcl
 source flow/slack_report.tcl
 read_sdc constraints/acq_chip_func.sdc
 source flow/fastroute.tcl
+source flow/route_layers.tcl
 
 # Route with a short repair budget, because the count and place of the overflow
 # decide here, not the last few edges

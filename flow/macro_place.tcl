@@ -8,7 +8,7 @@ set core_bottom [expr {[$core yMin] / double($dbu)}]
 set core_right [expr {[$core xMax] / double($dbu)}]
 set core_top [expr {[$core yMax] / double($dbu)}]
 set channel $::env(ACQ_CHANNEL)
-set halo $::env(ACQ_HALO)
+set back $::env(ACQ_BACK)
 
 # Find the 13 SRAMs by master and instance name
 set srams {}
@@ -34,16 +34,17 @@ proc sram_width {inst} {
 
 # Place one column from the top edge down
 # Each entry is an SRAM with the side that its pins face, or a spacer: channel, back
-# (two SRAMs back to back) or gap, which takes what is left of the column. An SRAM
+# (two SRAMs back to back, whose halos overlap) or gap, which takes what is left of the
+# column. An SRAM
 # facing south keeps R0, one facing north is mirrored about the x axis.
 proc place_stack {stack x_left x_right} {
-  global srams core_top core_bottom channel halo
+  global srams core_top core_bottom channel back
   set fixed 0.0
   set gaps 0
   foreach entry $stack {
     switch [lindex $entry 0] {
       channel { set fixed [expr {$fixed + $channel}] }
-      back { set fixed [expr {$fixed + 2 * $halo}] }
+      back { set fixed [expr {$fixed + $back}] }
       gap { incr gaps }
       default { set fixed [expr {$fixed + [sram_height [dict get $srams [lindex $entry 0]]]}] }
     }
@@ -59,7 +60,7 @@ proc place_stack {stack x_left x_right} {
     lassign $entry role facing
     switch $role {
       channel { set y [expr {$y - $channel}] }
-      back { set y [expr {$y - 2 * $halo}] }
+      back { set y [expr {$y - $back}] }
       gap { set y [expr {$y - $gap_height}] }
       default {
         set inst [dict get $srams $role]
@@ -108,7 +109,7 @@ if {$::env(ACQ_ARRANGEMENT) eq "columns"} {
   place_row {bank2 bank3 bank4} [expr {$core_bottom + $wide + $channel}] R0
   set bank1 [dict get $srams bank1]
   set x [expr {($core_left + $core_right - [sram_width $bank1]) / 2}]
-  set y [expr {$core_bottom + 2 * $wide + $channel + 2 * $halo}]
+  set y [expr {$core_bottom + 2 * $wide + $channel + 2 * $::env(ACQ_HALO)}]
   place_macro -macro_name [$bank1 getName] -location [list $x $y] -orientation MX
 } else {
   error "unknown SRAM arrangement $::env(ACQ_ARRANGEMENT)"

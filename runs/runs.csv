@@ -12,3 +12,4 @@ columns-4,placed,-0.127,-2.1,0.003,,,
 columns-4a,clock tree,-0.897,-35.3,0.072,,,809371
 columns-4,clock tree,-0.829,-32.2,0.053,,,813443
 columns-4,global route,,,,0,,813443
+frozen-60,global route,-0.846,-107.0,-0.117,1426,,

@@ -191,10 +191,13 @@ proc column_gaps {side} {
   set spans {}
   foreach inst $macros {
     lassign [box_list [$inst getBBox]] x1 y1 x2 y2
-    if {($side eq "west" && $x1 == [$core xMin]) || ($side eq "east" && $x2 == [$core xMax])} {
+    # place_macro may move an SRAM by up to one track to line up its pins
+    if {($side eq "west" && [um [expr {$x1 - [$core xMin]}]] < 1.0) ||
+        ($side eq "east" && [um [expr {[$core xMax] - $x2}]] < 1.0)} {
       lappend spans [list $y1 $y2]
     }
   }
+  if {[llength $spans] == 0} { return {} }
   set gaps {}
   set bottom [$core yMin]
   foreach span [lsort -integer -index 0 $spans] {

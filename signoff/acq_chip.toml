@@ -3,9 +3,9 @@ design = "design.json"
 patience = 4
 
 [files]
-synth = "build/flow/results/ihp-sg13g2/acq_chip/columns/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/acq_chip/columns/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/acq_chip/columns/6_final.gds"
+synth = "build/flow/results/ihp-sg13g2/acq_chip/frozen_eco/1_2_yosys.v"
+odb = "build/flow/results/ihp-sg13g2/acq_chip/frozen_eco/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/acq_chip/frozen_eco/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -72,3 +72,118 @@ input_ns = [0.0, 16.0]
 name = "spi_miso"
 modes = ["shift"]
 output_ns = [0.0, 8.0]
+
+# Output pads
+# The board load of 5 pF lies above the output pads' Liberty limits (0.66 pF for
+# sg13g2_IOPadOut4mA, 2.2 pF for sg13g2_IOPadTriOut16mA), while their delay and slew
+# tables reach 10 pF, so these pins are held to the tables' range.
+[[timing.macro_pin]]
+name = ["pad_irq/pad", "pad_spi_miso/pad", "pad_scan_out_*/pad"]
+reason = "The pads drive the 5 pF board load of the design specification, which lies inside their delay and slew tables but above the Liberty capacitance limit."
+
+# Sample word
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_capture.word_toggle"]
+reason = "The word toggle flips once for every 16 samples and is synchronized into clk_core to qualify the held sample word (design specification, Clocks, resets and modes)."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_capture.held_word"]
+to = ["u_core.u_capture.buf_din"]
+reason = "The 64-bit sample word is held for 16 sample periods and is taken into clk_core only one cycle after the synchronized word toggle changes (design specification, Clocks, resets and modes)."
+
+# Capture request
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_capture.request"]
+reason = "The capture request is a level that enables packing, synchronized into clk_sample by a two-stage synchronizer (design specification, Clocks, resets and modes)."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_capture.u_request_sync.q"]
+reason = "The synchronized capture request returns to clk_core as the acknowledge, through a second two-stage synchronizer (design specification, Clocks, resets and modes)."
+
+# SPI write
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_spi.write_toggle"]
+reason = "The write toggle flips once a write frame's 32nd data bit is taken and is synchronized into clk_core (design specification, Clocks, resets and modes)."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_spi.write_address", "u_core.u_spi.write_data"]
+to = ["u_core.u_regs.write_address_core", "u_core.u_regs.write_data_core"]
+reason = "The write address and data are held in the SPI domain until the next write frame and are loaded into clk_core by the strobe from the synchronized write toggle (design specification, Clocks, resets and modes)."
+
+# SPI read
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_spi.read_toggle"]
+reason = "The read toggle flips after the address byte of a read frame and is synchronized into clk_core (design specification, Clocks, resets and modes)."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_spi.read_address"]
+to = ["u_core.u_regs.read_address_core"]
+reason = "The read address is held in the SPI domain until the next read frame and is loaded into clk_core by the strobe from the synchronized read toggle (design specification, Clocks, resets and modes)."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_regs.read_ack_toggle"]
+reason = "The read acknowledge toggles when the core has loaded the read data and is synchronized into spi_sclk during the dummy byte (design specification, Clocks, resets and modes)."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_regs.read_data"]
+to = ["u_core.u_spi.shift"]
+reason = "The read data is held in the core and loaded into the SPI shift register at the end of the dummy byte only when the synchronized acknowledge matches the read toggle (design specification, Clocks, resets and modes)."
+
+# Resets
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_core.u_spi.*"]
+reason = "The SPI domain takes rst_n without a synchronizer, because spi_sclk is idle while spi_cs_n is high and the first frame starts at least 100 ns after rst_n rises (design specification, Clocks, resets and modes, and interface specification, Timing at the pins)."
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func", "bist"]
+reason = "rst_n asserts asynchronously and is released in clk_core and clk_sample through their own reset synchronizers (design specification, Clocks, resets and modes)."
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "In test mode every reset comes from rst_n directly, past the reset synchronizers, so that the tester controls it (design specification, Clocks, resets and modes)."
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "The flow swaps every flip-flop for a scan flip-flop and stitches 15 chains after global placement, and the chain outputs pass an AND gate with test_mode, so the functional mode holds scan_en and test_mode at 0."
+
+# Supply feed points
+# Each point lies on the core supply pad's own pin. The west and east VDD pads feed the
+# pad ring's TopMetal1 rail, which the mesh joins through the neighbouring I/O cells.
+# The VSS pads feed the TopMetal1 rail under the grid's via, and the north and south
+# VDD pads the TopMetal2 pin under their own strap.
+[power.sources]
+VDD = [
+  ["TopMetal1", 289.0, 736.0],
+  ["TopMetal1", 289.0, 2560.0],
+  ["TopMetal2", 736.0, 2859.2],
+  ["TopMetal2", 2408.0, 2859.2],
+  ["TopMetal1", 2861.0, 1344.0],
+  ["TopMetal2", 1496.0, 290.8],
+]
+VSS = [
+  ["TopMetal1", 309.0, 1350.6],
+  ["TopMetal1", 1510.4, 2840.0],
+  ["TopMetal1", 2841.0, 742.6],
+  ["TopMetal1", 2841.0, 2414.6],
+  ["TopMetal1", 752.4, 310.0],
+  ["TopMetal1", 2420.0, 310.0],
+]

@@ -1,7 +1,7 @@
 # Project checks beside sign-off
 
 # Inputs from the flow and the sign-off run
-CHECK_RESULTS ?= build/flow/results/ihp-sg13g2/acq_chip/$(or $(FLOW_VARIANT),columns)
+CHECK_RESULTS ?= build/flow/results/ihp-sg13g2/acq_chip/$(or $(FLOW_VARIANT),frozen_eco)
 SIGNOFF_RUN ?= build/signoff/acq_chip
 FINAL_ODB ?= $(CHECK_RESULTS)/6_final.odb
 FINAL_NETLIST ?= $(CHECK_RESULTS)/6_final.v
