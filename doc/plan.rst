@@ -973,8 +973,14 @@ The height that is left in each column goes to its gap. In the west the gap
 between BUF1 and BANK4 is 3.0 um high, so the front-end, reset and clock nets
 from the west pads, with the ``clk_core`` trunk, take the BUF0 to BUF1 and
 BANK4 to BANK5 channels. In the east the channel between CODE and BANK0 is
-widened to 92 um and also carries the SPI nets. The logic fills the central
-column, 702 um wide, into which every channel opens. The placer puts the capture logic and the FFT near
+widened to 92 um, and the east 60 um of its free rows are a fence for the four
+registers that sample MOSI and the six cells between them and the pad, beside
+the SPI pads (``flow/mosi_region.tcl``). MOSI changes 16 ns after the falling
+edge of ``spi_sclk`` and is sampled on the next rising edge, which leaves the
+pad and the first register about 1.6 ns at the slow corner, too little for a
+register in the central column (-0.51 ns after the clock tree in run
+``frozen``). The rest of the SPI unit works on whole SCLK periods. The logic
+fills the central column, 702 um wide, into which every channel opens. The placer puts the capture logic and the FFT near
 the north end, where BUF0, BUF1, WORK0, WORK1 and CODE are, and the combiner
 between the banks. No signal crosses an SRAM: the global routes of run
 ``columns-2`` have no segment over an SRAM's interior.

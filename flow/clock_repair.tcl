@@ -68,6 +68,15 @@ estimate_parasitics -placement
 # is shared by several SRAMs gets its hold delay ahead of the fanout.
 repair_timing_helper
 detailed_placement
+estimate_parasitics -placement
+
+# Balance again and repair what that moves, because legalization and the repair shift
+# the branches by up to 0.5 ns from where the first balance left them
+source flow/clock_balance.tcl
+detailed_placement
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 report_worst_slack -max

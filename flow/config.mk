@@ -72,9 +72,10 @@ export MAX_ROUTING_LAYER = Metal5
 
 # Scan
 export PRE_PDN_TCL = $(FLOW_DIR)/scan_replace.tcl
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place_post.tcl
 
 # Placement
+export ACQ_MOSI_REGION = 60
 # The scan pins stay open until the chains are stitched after global placement, so a
 # timing-driven placement would weigh an incomplete netlist.
 export GPL_TIMING_DRIVEN = 0

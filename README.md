@@ -16,16 +16,19 @@ column, and the 64 pads ring the core.
 
 ## Status
 
-The design is not signed off. The RTL, the reference model and the
-self-checking bench are complete, the bench passes every run on the RTL with
-27 of 30 mutants caught, and the flow reaches a placement that meets the placed
-timing aim and builds the clock tree. Routing, GDS and a whole sign-off run
-are the next work. What is still open stands in signoff/pending and tb/pending.
+The design is not signed off. The RTL is frozen at commit 9d4b003
+(`git log -1 -- rtl`): a later RTL change needs a reason from a report, a
+review or a failing test, given in its commit. The outline is fixed at the
+same point: a 2271.84 x 2271.78 um core in the 3150 um die, 5,161,121 um2 of
+core and 9,922,500 um2 of die, set from 52% utilization of the area that the
+SRAMs and their halos leave (doc/plan.rst, Core size).
+
+The bench passes every run on the RTL and on both netlists, and the flow takes
+the design through routing, GDS and ECO to a whole sign-off run. What is still
+open stands in signoff/pending, with its figure.
 
 The cell count is above the plan's estimate: 40,336 logic cells at
-`DOPPLER_OUTPUTS` = 8 (runs/synthesis_count.rst). The SRAM columns set the
-core side at 2350 um, so the placed cells fill 36% of the area that macros
-and halos leave, short of the 52% of the floorplan requirement.
+`DOPPLER_OUTPUTS` = 8 (runs/synthesis_count.rst).
 
 ## Targets
 
