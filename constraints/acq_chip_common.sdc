@@ -15,23 +15,18 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
-source /opt/signoff/sdc.tcl
+# Port delays count from each clock's edge at its pad, as the board sees them.
 
 # Front end
-set sample_outside [at_mean_arrival clk_sample]
+set sample_outside [list -clock clk_sample]
 set_input_delay {*}$sample_outside -max 220.0 [get_ports {fe_i[*] fe_q[*]}]
 set_input_delay {*}$sample_outside -min 2.0 [get_ports {fe_i[*] fe_q[*]}]
 
 # SPI
-# The host changes MOSI on the falling edge, and MOSI is sampled on the rising edge.
-set spi_outside [at_mean_arrival spi_sclk]
-set_input_delay {*}$spi_outside -clock_fall -max 16.0 [get_ports spi_mosi]
-set_input_delay {*}$spi_outside -clock_fall -min 0.0 [get_ports spi_mosi]
-
-# Chip select changes while SCLK is idle, and the host holds it 24 ns ahead of the first
-# rising edge, so its delay counts from the rising edge that starts the period.
-set_input_delay {*}$spi_outside -max 16.0 [get_ports spi_cs_n]
-set_input_delay {*}$spi_outside -min 0.0 [get_ports spi_cs_n]
+# The host changes MOSI and CS_N on the falling edge and MISO is sampled on the rising edge.
+set spi_outside [list -clock spi_sclk]
+set_input_delay {*}$spi_outside -clock_fall -max 16.0 [get_ports {spi_mosi spi_cs_n}]
+set_input_delay {*}$spi_outside -clock_fall -min 0.0 [get_ports {spi_mosi spi_cs_n}]
 set_output_delay {*}$spi_outside -max 8.0 [get_ports spi_miso]
 set_output_delay {*}$spi_outside -min 0.0 [get_ports spi_miso]
 

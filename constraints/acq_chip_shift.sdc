@@ -13,6 +13,12 @@ set_case_analysis 1 [get_ports scan_en]
 
 source constraints/acq_chip_common.sdc
 
+# Front end
+# The tester drives the front-end pins beside the scan inputs, 2 ns after its clock,
+# so the 220 ns of the sample period do not apply against the 40 ns tester clock.
+set_input_delay {*}$sample_outside -max 2.0 [get_ports {fe_i[*] fe_q[*]}]
+set_input_delay {*}$sample_outside -min 2.0 [get_ports {fe_i[*] fe_q[*]}]
+
 source constraints/acq_chip_scan.sdc
 
 # Scan outputs

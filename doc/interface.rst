@@ -80,12 +80,9 @@ Timing at the pins
    * - ``fe_i``, ``fe_q``
      - valid from 220 ns after the rising edge of ``clk_sample`` to 2 ns after
        the next rising edge
-   * - ``spi_mosi``
+   * - ``spi_mosi``, ``spi_cs_n``
      - valid 16 ns after the falling edge ahead of the sampling rising edge of
-       ``spi_sclk``
-   * - ``spi_cs_n``
-     - falling at least 24 ns before the first rising edge of ``spi_sclk``
-       (16 ns of the 40 ns period)
+       ``spi_sclk`` (16 ns of the 40 ns period)
    * - ``spi_miso``
      - launched on the falling edge of ``spi_sclk``, 8 ns of output delay
    * - ``rst_n`` to ``spi_cs_n``

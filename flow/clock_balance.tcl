@@ -7,6 +7,7 @@ proc branch_sinks {net} {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
+    if {$master eq "sg13g2_antennanp"} continue
     if {[regexp {^sg13g2_(buf|inv)} $master]} {
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
@@ -28,6 +29,7 @@ proc branch_entries {net} {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
+    if {$master eq "sg13g2_antennanp"} continue
     set pin "[$inst getName]/[[$iterm getMTerm] getName]"
     if {[string match sg13g2_*lgcp_* $master]} {
       lappend entries [list $pin [branch_sinks [[$inst findITerm GCLK] getNet]]]
@@ -140,7 +142,7 @@ foreach entry $entries mean $means {
   while {$target - $mean > 0.08 && $stages < 40} {
     set inst [get_cells -of_objects [get_pins $pin]]
     set location [[$block findInst [get_full_name $inst]] getLocation]
-    insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [get_pins $pin] -buffer_name clock_delay -net_name clock_delay \
+    insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [get_pins $pin] -buffer_name clock_delay -net_name clock_delay_net \
       -location [list [expr {[lindex $location 0] / double($dbu)}] [expr {[lindex $location 1] / double($dbu)}]]
     incr added
     incr stages

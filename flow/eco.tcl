@@ -1,20 +1,19 @@
-# Timing and slew ECO on the routed database
+# Timing and slew ECO on the routed database, slow corner
 
+# Load one corner, as sign-off times them
+# With both corners in one session the fast hold checks took the slow clock latency and
+# read up to 1.0 ns worse than sign-off, which asked for 578 hold buffers that crowded
+# the WORK0 to WORK1 channel (run final).
 set kit $::env(FLOW_HOME)/platforms/ihp-sg13g2
-define_corners slow fast
-foreach {corner cells pads sram} {
-  slow sg13g2_stdcell_slow_1p08V_125C sg13g2_io_slow_1p08V_3p0V_125C slow_1p08V_125C
-  fast sg13g2_stdcell_fast_1p32V_m40C sg13g2_io_fast_1p32V_3p6V_m40C fast_1p32V_m55C
-} {
-  read_liberty -corner $corner $kit/lib/$cells.lib
-  read_liberty -corner $corner $kit/lib/$pads.lib
-  foreach size {1024x64 512x64} {
-    read_liberty -corner $corner build/flow/views/RM_IHPSG13_1P_${size}_c2_bm_bist_$sram.lib
-  }
+foreach view {sg13g2_stdcell_slow_1p08V_125C sg13g2_io_slow_1p08V_3p0V_125C} {
+  read_liberty $kit/lib/$view.lib
+}
+foreach size {1024x64 512x64} {
+  read_liberty build/flow/views/RM_IHPSG13_1P_${size}_c2_bm_bist_slow_1p08V_125C.lib
 }
 puts "reading $::env(ECO_INPUT)"
 read_db $::env(ECO_INPUT)/6_final.odb
-read_sdc $::env(ECO_INPUT)/6_final.sdc
+read_sdc constraints/acq_chip_flow.sdc
 source $kit/setRC.tcl
 set_propagated_clock [all_clocks]
 # Keep the platform's and the flow's cells out of repair
@@ -28,53 +27,71 @@ extract_parasitics -ext_model_file $::env(RCX_RULES)
 report_slack eco_before all
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
-# Note every instance's master and place, so that the nets of changed cells are rerouted
 set block [ord::get_db_block]
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+set dbu [$block getDbUnitsPerMicron]
+
+# Rename nets that share an instance's name
+# The tree step's delay buffers and their nets were given the same names, which a
+# Verilog netlist cannot hold.
+set renamed 0
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename "[$net getName]_net"
+    incr renamed
+  }
 }
+puts "renamed $renamed nets"
+
+remove_fillers
+
+# Split clock nets that drive more than eight pins, the kit's fanout limit
+proc pin_of {iterm} {
+  set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] != 1} { error "clock load $name not found" }
+  return $pin
+}
+set split 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [string match *antenna* [[[$iterm getInst] getMaster] getName]]} continue
+    lassign [[$iterm getInst] getLocation] x y
+    lappend loads [list $iterm $x $y]
+  }
+  if {[llength $loads] <= 8} continue
+  set loads [lsort -integer -index 1 $loads]
+  set groups [expr {([llength $loads] + 7) / 8}]
+  set size [expr {([llength $loads] + $groups - 1) / $groups}]
+  for {set first 0} {$first < [llength $loads]} {incr first $size} {
+    set group [lrange $loads $first [expr {$first + $size - 1}]]
+    set pins {}
+    set sum_x 0
+    set sum_y 0
+    foreach load $group {
+      lassign $load iterm x y
+      lappend pins [pin_of $iterm]
+      incr sum_x $x
+      incr sum_y $y
+    }
+    insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $pins -buffer_name clock_split -net_name clock_split_net \
+      -location [list [expr {$sum_x / double([llength $group]) / $dbu}] [expr {$sum_y / double([llength $group]) / $dbu}]]
+    incr split
+  }
+}
+puts "split clock nets with $split buffers"
+
+# Balance the clock branches again on the extracted wires
+# The tree step balances on placement estimates, which read the insertion delay about
+# 1.3 ns longer than extraction and left 0.83 ns of skew in the routed tree (run final).
+source flow/clock_balance.tcl
 
 # Repair on the extracted wires
-remove_fillers
-global_route -start_incremental
 repair_design -verbose
 repair_timing -setup -verbose -repair_tns 100
 repair_timing -hold -verbose -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement
 check_placement -verbose
 
-# Destroy the wires of every net on a new, resized or moved cell
-set touched [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] &&
-      [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
-  }
-}
-foreach net [dict values $touched] {
-  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-}
-puts "rerouting [dict size $touched] nets"
-global_route -end_incremental
-set route_args [list -output_drc $::env(ECO_OUTPUT)/eco_route_drc.rpt -verbose 1]
-detailed_route {*}$route_args
-
-# Repair antennas on the rerouted nets
-if {[repair_antennas]} {
-  detailed_route {*}$route_args
-}
-check_antennas
-
-# Fill and connect the new cells
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-report_slack eco_after all
-write_db $::env(ECO_OUTPUT)/6_1_fill.odb
-write_sdc $::env(ECO_OUTPUT)/6_1_fill.sdc
+write_db $::env(ECO_OUTPUT)/6_0_repaired.odb

@@ -116,6 +116,10 @@ eco: finish
 	  RCX_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules HOLD_SLACK_MARGIN=0.05 \
 	  FILL_CELLS="$$(sed -n 's/^export FILL_CELLS = //p' flow/config.mk)" \
 	  $(ROUTING_LAYERS) openroad -threads $(FLOW_THREADS) -no_init -exit flow/eco.tcl
+	ECO_OUTPUT=$(ECO_RESULTS) FLOW_REPORTS=$(ECO_REPORTS) CORNER=fast \
+	  RCX_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules HOLD_SLACK_MARGIN=0.05 \
+	  FILL_CELLS="$$(sed -n 's/^export FILL_CELLS = //p' flow/config.mk)" \
+	  $(ROUTING_LAYERS) openroad -threads $(FLOW_THREADS) -no_init -exit flow/eco_route.tcl
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
 	$(call seal_and_fill,$(ECO_RESULTS))
 	for corner in slow fast; do \

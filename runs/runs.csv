@@ -13,3 +13,8 @@ columns-4a,clock tree,-0.897,-35.3,0.072,,,809371
 columns-4,clock tree,-0.829,-32.2,0.053,,,813443
 columns-4,global route,,,,0,,813443
 frozen-60,global route,-0.846,-107.0,-0.117,1426,,
+frozen,global route,-0.738,-89.5,-0.184,85,,
+frozen,clock tree,-0.508,-1.9,0.044,,,
+frozen,detailed route,0.152,0.0,-1.134,0,0,
+final,clock tree,0.001,0.0,0.054,,,
+final,detailed route,0.147,0.0,-1.026,0,0,

@@ -57,11 +57,11 @@ name = "scan_out*"
 modes = ["shift"]
 output_ns = [0.0, 10.0]
 
-# Functional pins keep their budgets in shift mode
+# The tester drives the front-end pins in shift mode; the SPI pins keep their budgets
 [[timing.port]]
 name = "fe_*"
 modes = ["shift"]
-input_ns = [2.0, 220.0]
+input_ns = [2.0, 2.0]
 
 [[timing.port]]
 name = "spi_mosi"
@@ -166,24 +166,25 @@ stage = "layout"
 reason = "The flow swaps every flip-flop for a scan flip-flop and stitches 15 chains after global placement, and the chain outputs pass an AND gate with test_mode, so the functional mode holds scan_en and test_mode at 0."
 
 # Supply feed points
-# Each point lies on the core supply pad's own pin. The west and east VDD pads feed the
-# pad ring's TopMetal1 rail, which the mesh joins through the neighbouring I/O cells.
-# The VSS pads feed the TopMetal1 rail under the grid's via, and the north and south
-# VDD pads the TopMetal2 pin under their own strap.
+# Each core supply pad feeds its net's rail in the pad ring, and each point lies on the
+# grid wire that joins that rail nearest the pad: the ring's TopMetal2 straps on the
+# east and west sides, the pad's own strap on the north and south sides. The west and
+# east VDD pads have no strap of their own; the nearest VDD strap lands 9 um beyond the
+# pad's edge on the same rail.
 [power.sources]
 VDD = [
-  ["TopMetal1", 289.0, 736.0],
-  ["TopMetal1", 289.0, 2560.0],
-  ["TopMetal2", 736.0, 2859.2],
-  ["TopMetal2", 2408.0, 2859.2],
-  ["TopMetal1", 2861.0, 1344.0],
-  ["TopMetal2", 1496.0, 290.8],
+  ["TopMetal2", 281.0, 785.33],
+  ["TopMetal2", 281.0, 2609.33],
+  ["TopMetal2", 736.0, 2864.0],
+  ["TopMetal2", 2408.0, 2864.0],
+  ["TopMetal2", 2869.0, 1393.33],
+  ["TopMetal2", 1496.0, 286.0],
 ]
 VSS = [
-  ["TopMetal1", 309.0, 1350.6],
-  ["TopMetal1", 1510.4, 2840.0],
-  ["TopMetal1", 2841.0, 742.6],
-  ["TopMetal1", 2841.0, 2414.6],
-  ["TopMetal1", 752.4, 310.0],
-  ["TopMetal1", 2420.0, 310.0],
+  ["TopMetal2", 301.0, 1344.99],
+  ["TopMetal1", 1496.0, 2847.0],
+  ["TopMetal2", 2849.0, 736.99],
+  ["TopMetal2", 2849.0, 2408.99],
+  ["TopMetal1", 736.0, 303.0],
+  ["TopMetal1", 2408.0, 303.0],
 ]
