@@ -17,6 +17,10 @@ foreach net [[ord::get_db_block] getNets] {
 if {$routed} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+  # The timer reads the extracted wires only from a SPEF
+  set spef [file join $::env(FLOW_REPORTS) clock_report_$corner.spef]
+  write_spef $spef
+  read_spef $spef
 } else {
   estimate_parasitics -placement
 }

@@ -1,13 +1,13 @@
-# Hold repair at the fast corner and routing of the ECO
+# Slew, capacitance, fanout and setup ECO and routing, slow corner
 
 set kit $::env(FLOW_HOME)/platforms/ihp-sg13g2
-foreach view {sg13g2_stdcell_fast_1p32V_m40C sg13g2_io_fast_1p32V_3p6V_m40C} {
+foreach view {sg13g2_stdcell_slow_1p08V_125C sg13g2_io_slow_1p08V_3p0V_125C} {
   read_liberty $kit/lib/$view.lib
 }
 foreach size {1024x64 512x64} {
-  read_liberty build/flow/views/RM_IHPSG13_1P_${size}_c2_bm_bist_fast_1p32V_m55C.lib
+  read_liberty build/flow/views/RM_IHPSG13_1P_${size}_c2_bm_bist_slow_1p08V_125C.lib
 }
-read_db $::env(ECO_OUTPUT)/6_0_repaired.odb
+read_db $::env(ECO_OUTPUT)/6_0_hold.odb
 read_sdc constraints/acq_chip_flow.sdc
 source $kit/setRC.tcl
 set_propagated_clock [all_clocks]
@@ -15,12 +15,57 @@ set_dont_use [get_lib_cells {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_s
 source flow/fastroute.tcl
 source flow/slack_report.tcl
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
-# Repair hold on the extracted wires that the slow session left in place
+# Extract the routed wires
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-report_slack eco_fast_before fast
-repair_timing -hold -verbose -hold_margin $::env(HOLD_SLACK_MARGIN)
+write_spef $::env(ECO_OUTPUT)/eco.spef
+read_spef $::env(ECO_OUTPUT)/eco.spef
+report_slack eco_before slow
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# Split clock nets that drive more than eight pins, the kit's fanout limit
+proc pin_of {iterm} {
+  set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] != 1} { error "clock load $name not found" }
+  return $pin
+}
+set split 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [string match *antenna* [[[$iterm getInst] getMaster] getName]]} continue
+    lassign [[$iterm getInst] getLocation] x y
+    lappend loads [list $iterm $x $y]
+  }
+  if {[llength $loads] <= 8} continue
+  set loads [lsort -integer -index 1 $loads]
+  set groups [expr {([llength $loads] + 7) / 8}]
+  set size [expr {([llength $loads] + $groups - 1) / $groups}]
+  for {set first 0} {$first < [llength $loads]} {incr first $size} {
+    set group [lrange $loads $first [expr {$first + $size - 1}]]
+    set pins {}
+    set sum_x 0
+    set sum_y 0
+    foreach load $group {
+      lassign $load iterm x y
+      lappend pins [pin_of $iterm]
+      incr sum_x $x
+      incr sum_y $y
+    }
+    insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $pins -buffer_name clock_split -net_name clock_split_net \
+      -location [list [expr {$sum_x / double([llength $group]) / $dbu}] [expr {$sum_y / double([llength $group]) / $dbu}]]
+    incr split
+  }
+}
+puts "split clock nets with $split buffers"
+
+# Repair slew, capacitance, fanout and setup on the extracted wires
+repair_design -verbose
+repair_timing -setup -verbose -repair_tns 100
 detailed_placement
 check_placement -verbose
 
@@ -56,6 +101,8 @@ global_connect
 check_placement
 
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-report_slack eco_after fast
+write_spef $::env(ECO_OUTPUT)/eco.spef
+read_spef $::env(ECO_OUTPUT)/eco.spef
+report_slack eco_after slow
 write_db $::env(ECO_OUTPUT)/6_1_fill.odb
 write_sdc $::env(ECO_OUTPUT)/6_1_fill.sdc

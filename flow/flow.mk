@@ -2,7 +2,7 @@
 
 FLOW_THREADS ?= 8
 ARRANGEMENT ?= columns
-FLOW_VARIANT ?= frozen
+FLOW_VARIANT ?= final
 FLOW_WORK = $(CURDIR)/build/flow
 FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/acq_chip/$(FLOW_VARIANT)
 FLOW_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/acq_chip/$(FLOW_VARIANT)
@@ -112,12 +112,12 @@ ECO_LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/acq_chip/$(ECO_VARIANT)
 eco: finish
 	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS)
 	cp $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/mem.json $(FLOW_RESULTS)/clock_period.txt $(ECO_RESULTS)/
-	ECO_INPUT=$(FLOW_RESULTS) ECO_OUTPUT=$(ECO_RESULTS) FLOW_REPORTS=$(ECO_REPORTS) \
-	  RCX_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules HOLD_SLACK_MARGIN=0.05 \
+	ECO_INPUT=$(FLOW_RESULTS) ECO_OUTPUT=$(ECO_RESULTS) FLOW_REPORTS=$(ECO_REPORTS) CORNER=fast \
+	  RCX_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules HOLD_SLACK_MARGIN=0.02 \
 	  FILL_CELLS="$$(sed -n 's/^export FILL_CELLS = //p' flow/config.mk)" \
 	  $(ROUTING_LAYERS) openroad -threads $(FLOW_THREADS) -no_init -exit flow/eco.tcl
-	ECO_OUTPUT=$(ECO_RESULTS) FLOW_REPORTS=$(ECO_REPORTS) CORNER=fast \
-	  RCX_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules HOLD_SLACK_MARGIN=0.05 \
+	ECO_OUTPUT=$(ECO_RESULTS) FLOW_REPORTS=$(ECO_REPORTS) \
+	  RCX_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules HOLD_SLACK_MARGIN=0.02 \
 	  FILL_CELLS="$$(sed -n 's/^export FILL_CELLS = //p' flow/config.mk)" \
 	  $(ROUTING_LAYERS) openroad -threads $(FLOW_THREADS) -no_init -exit flow/eco_route.tcl
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds

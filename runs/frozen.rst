@@ -53,28 +53,20 @@ Routing
 Global routing ended with no overflow, and antenna repair put in 365 diodes.
 Detailed routing reached no violation in its third pass, after 17,635 and
 5,784. The antenna loop after it left one net with a violation after each of
-its five rounds. Extracted, the routed tree differs widely from the placement
-estimate on which it was balanced::
+its five rounds. The route stage then printed::
 
    route_slow func slow: WNS 0.152 ns, TNS 0.0 ns, hold WNS -1.134 ns
    route slow clk_core: 4831 sinks, insertion 2.509 ns, skew 0.859 ns (late 1.650 to 2.509, early 1.441 to 2.219)
-   route_fast func fast: WNS 1.720 ns, TNS 0.0 ns, hold WNS -0.476 ns
 
-The platform estimates clock wires with Metal2's resistance, so the placed tree
-read 1.3 ns too long, and the balance delayed the free-clock register branch
-by 13 stages (1.2 ns) that extraction does not need: those registers are now
-the latest sinks (2.50 ns), and the output registers of BANK0, BANK1, BANK2
-and CODE the earliest (1.65 ns). The hold misses are the data inputs of WORK0
-and WORK1 (-1.13 ns), whose clock now arrives 0.4 ns after the FFT registers'.
-MOSI passes with 0.152 ns once extracted.
+These figures are not the routed timing. ``flow/clock_report.tcl`` extracted
+the wires into the database but gave the timer no SPEF, so it timed pin loads
+alone. The script now reads the SPEF back, and sign-off extracts on its own.
 
 Outcome
 -------
 
 The next run (``final``) moves the MOSI registers into a fence beside their
-pad and balances the clock a second time after the repair. Its routed tree
-showed the same offset (2.504 ns, 0.834 ns), so the ECO stage now balances the
-branches again on extracted wires before it repairs hold.
+pad and balances the clock a second time after the repair.
 
 .. list-table::
    :header-rows: 1

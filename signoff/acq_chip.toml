@@ -3,9 +3,9 @@ design = "design.json"
 patience = 4
 
 [files]
-synth = "build/flow/results/ihp-sg13g2/acq_chip/frozen_eco/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/acq_chip/frozen_eco/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/acq_chip/frozen_eco/6_final.gds"
+synth = "build/flow/results/ihp-sg13g2/acq_chip/final_eco/1_2_yosys.v"
+odb = "build/flow/results/ihp-sg13g2/acq_chip/final_eco/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/acq_chip/final_eco/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -50,7 +50,7 @@ load_ff = 5000
 # Scan pins, budgets of the tester
 [[timing.port]]
 name = "scan_in*"
-input_ns = [0.0, 2.0]
+input_ns = [3.0, 3.0]
 
 [[timing.port]]
 name = "scan_out*"

@@ -1,7 +1,7 @@
 # Project checks beside sign-off
 
 # Inputs from the flow and the sign-off run
-CHECK_RESULTS ?= build/flow/results/ihp-sg13g2/acq_chip/$(or $(FLOW_VARIANT),frozen_eco)
+CHECK_RESULTS ?= build/flow/results/ihp-sg13g2/acq_chip/$(or $(FLOW_VARIANT),final_eco)
 SIGNOFF_RUN ?= build/signoff/acq_chip
 FINAL_ODB ?= $(CHECK_RESULTS)/6_final.odb
 FINAL_NETLIST ?= $(CHECK_RESULTS)/6_final.v
@@ -21,7 +21,7 @@ EM_TECH_LEF ?= $(CHECK_KIT)/lef/sg13g2_tech.lef
 
 # Core utilization, held to its band once the core is frozen
 UTILIZATION_FROZEN ?= 0
-UTILIZATION_HALO ?= $(shell sed -n 's/^export ACQ_HALO *= *//p' flow/config.mk)
+UTILIZATION_HALO ?= $(shell sed -n 's/^export ACQ_HALO *?*= *//p' flow/config.mk)
 
 # Sources and bench as design.json lists them
 design_list = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))$(1)))')

@@ -8,11 +8,12 @@ The core runs at 106 MHz, holds about 35,000 logic cells and 13 SRAM macros,
 and is implemented flat in a 64-pad ring. Its headline target is supply
 electromigration, derated for 125 C and 15 years.
 
-![Placed layout, run columns-3](runs/placed_columns3.png)
+![Final layout, run final](runs/final_layout.png)
 
-The picture is the placed database of run columns-3: the SRAMs stand in two
-columns against the west and east core edges, the logic fills the central
-column, and the 64 pads ring the core.
+The picture is the final GDS of run final, with seal ring and fill: the SRAMs
+stand in two columns against the west and east core edges, their pins facing
+80 um channels, the logic fills the central column under its metal fill, and
+the 64 pads ring the core.
 
 ## Status
 
