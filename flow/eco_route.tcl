@@ -100,9 +100,11 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
+# Write the database before extraction, which drops the router's minimum-area patches
+write_db $::env(ECO_OUTPUT)/6_1_fill.odb
+write_sdc $::env(ECO_OUTPUT)/6_1_fill.sdc
+
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(ECO_OUTPUT)/eco.spef
 read_spef $::env(ECO_OUTPUT)/eco.spef
 report_slack eco_after slow
-write_db $::env(ECO_OUTPUT)/6_1_fill.odb
-write_sdc $::env(ECO_OUTPUT)/6_1_fill.sdc

@@ -60,3 +60,50 @@ skew 0.767 ns, hold slack 0.086 ns (fast -0.031 ns), 821,517 um2 of cells
 
 The ECO stage of commit 452abc5 answers the first four, the constraints now
 count from the clock at the pad, and the feed points lie on the grid wires.
+
+ECO
+---
+
+The ECO stage ran in two sessions of one corner each, in about 45 minutes on 8
+threads. Four attempts before it were stopped or failed, and each changed the
+stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - What happened
+     - Change
+   * - incremental routing after hold repair at both corners
+     - ``global_route -end_incremental`` had not finished after 22 minutes
+     - route the whole design again
+   * - balance on extracted wires, hold at the slow corner
+     - Yosys refused the netlist: a delay buffer and its net shared a name
+       (``clock_delay10886``); 591 hold buffers; global routing did not
+       converge in four rounds of 30 iterations
+     - rename such nets, give the balance's nets their own names, leave hold
+       to the fast session
+   * - same, hold at the fast corner only
+     - 633 and then 1,005 hold buffers; 2,652 endpoints under the margin
+     - the timer had no wire parasitics: ``extract_parasitics`` fills the
+       database, and the timer needs them back through a SPEF
+   * - with the SPEF read back
+     - hold WNS +0.009 ns at the fast corner, 5 hold buffers
+     - kept; the balance on extracted wires left out for lack of time
+
+The kept run renamed 223 nets, added 5 hold buffers at the fast corner, split
+the ten output-register clock nets that drove 16 buffers with 20
+``sg13g2_buf_16``, and repaired 144 slew, 22 fanout and 182 capacitance
+violations with 187 buffers and 58 resizes::
+
+   eco_hold_before fast fast: WNS 1.896 ns, TNS 0.0 ns, hold WNS 0.009 ns
+   eco_before slow slow: WNS -1.406 ns, TNS -6.2 ns, hold WNS -0.180 ns
+   eco_after slow slow: WNS -2.517 ns, TNS -15.8 ns, hold WNS -0.362 ns
+
+Global routing of the whole design converged with no overflow, detailed routing
+ended clean in its sixth pass (18,316, 5,667, 5,524, 148, 3, 0), and three
+antenna rounds left one net (29, 7, 2, 1). The slack after the ECO is worse than
+before it: the repair buffered the long BIST address bus on its old routes, and
+the new route of the whole design lengthened it (``u_mbist.bist_addr[0]`` to
+BUF1, -2.52 ns). The ECO has to repair after its own reroute, or keep the
+routes it did not touch.

@@ -184,11 +184,27 @@ set status [catch {
           if {$ends == 2 && ($px0 == $px1 || $py0 == $py1)} {
             set key "$net_name $layer0 $x0 $y0 $x1 $y1"
             set element [list $layer0 $kind [expr {double($width) / $dbu}] 0 "$net_name $layer0 ($x0 $y0) to ($x1 $y1)"]
+          } elseif {$ends == 2} {
+            # Judge a slanted resistor of a wide ring or strap by the narrower side of
+            # the one shape that holds both of its ends
+            set bin_key "$layer0,[expr {$px0 / $bin}],[expr {$py0 / $bin}]"
+            foreach shape [dict get $shapes $bin_key] {
+              lassign $shape shape_kind sx1 sy1 sx2 sy2
+              if {$px0 < $sx1 || $px0 > $sx2 || $py0 < $sy1 || $py0 > $sy2} continue
+              if {$px1 < $sx1 || $px1 > $sx2 || $py1 < $sy1 || $py1 > $sy2} continue
+              set key "$net_name $layer0 $x0 $y0 $x1 $y1"
+              set narrow [expr {min($sx2 - $sx1, $sy2 - $sy1)}]
+              set element [list $layer0 $shape_kind [expr {double($narrow) / $dbu}] 0 "$net_name $layer0 ($x0 $y0) to ($x1 $y1)"]
+              break
+            }
           }
         } else {
-          # Find the via array under either node
+          # Find the via array under either node, or under their midpoint where the grid
+          # analysis puts the nodes on the two straps' centre lines beside the array
           set pair "$layer0,$layer1"
-          foreach {px py} [list $px1 $py1 $px0 $py0] {
+          set mx [expr {($px0 + $px1) / 2}]
+          set my [expr {($py0 + $py1) / 2}]
+          foreach {px py} [list $px1 $py1 $px0 $py0 $mx $my] {
             set bin_key "$pair,[expr {$px / $bin}],[expr {$py / $bin}]"
             if {![dict exists $vias $bin_key]} continue
             foreach via [dict get $vias $bin_key] {

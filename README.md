@@ -17,37 +17,42 @@ the 64 pads ring the core.
 
 ## Status
 
-The design is not signed off. The RTL is frozen at commit 9d4b003
-(`git log -1 -- rtl`): a later RTL change needs a reason from a report, a
-review or a failing test, given in its commit. The outline is fixed at the
-same point: a 2271.84 x 2271.78 um core in the 3150 um die, 5,161,121 um2 of
-core and 9,922,500 um2 of die, set from 52% utilization of the area that the
-SRAMs and their halos leave (doc/plan.rst, Core size).
+The design is not signed off. A whole `signoff run` on the routed, filled and
+ECO-repaired layout ends in SIGNOFF OPEN: every check that fails stands in
+signoff/pending with its figure. The misses are setup and slew on the long BIST
+address bus, hold at BUF0's data inputs, clock slew in the capture unit, one
+antenna net, DRC fill density and supply-strap slits, and the clock insertion
+delay, skew and trunk width measured by the project's scripts.
 
-The bench passes every run on the RTL and on both netlists, and the flow takes
-the design through routing, GDS and ECO to a whole sign-off run. What is still
-open stands in signoff/pending, with its figure.
+The RTL is frozen at commit 9d4b003 (`git log -1 -- rtl`): a later RTL change
+needs a reason from a report, a review or a failing test, given in its commit.
+The outline is fixed at the same point: a core of 2271.84 x 2271.78 um
+(5,161,121 um2) in a die of 3150 x 3150 um (9,922,500 um2), set from 52%
+utilization of the area that the SRAMs and their 30 um halos leave
+(doc/plan.rst, Core size). The routed cells fill 51.9% of it.
 
-The cell count is above the plan's estimate: 40,336 logic cells at
-`DOPPLER_OUTPUTS` = 8 (runs/synthesis_count.rst).
+The cell count is above the plan's estimate: 40,295 logic cells at
+`DOPPLER_OUTPUTS` = 8 in the final netlist (runs/synthesis_count.rst).
 
 ## Targets
 
-Figures are from the run named beside them, at the commit where the run
-record says. Slow corner is 1.08 V, 125 C.
+Figures are from run final (RTL 9d4b003, layout of commit 264d7e8), from the
+whole sign-off run and the project checks on it, unless the row says otherwise.
+Slow corner is 1.08 V, 125 C.
 
-| Target | Limit | Measured | Run |
+| Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, `func` and `bist`, slow corner with OCV | 106 MHz, WNS >= 0 | placed WNS -0.127 ns (aim at placement: -0.47 ns); after the clock tree -0.829 ns, all on the SPI chip-select recovery checks; not routed | columns-4 |
+| Core clock, `func` and `bist`, slow corner with OCV | 106 MHz, setup and hold slack >= 0 | setup -3.879 ns on the BIST address bus to BUF0 and BUF1 (206 endpoints); hold -0.313 ns slow, -0.178 ns fast at BUF0's data inputs | sign-off `slack` |
 | Period | at most 26,000 cycles | 23,736 | bench `test=workload` |
 | Search, one satellite at one bin | at most 580,000 cycles at 8 outputs | 556,072 | bench `test=workload` |
-| Static IR drop per rail at 1.25 x combine-pass power | under 2% | not measured | |
-| Supply current density | under 60% of the LEF DC limit | not measured | |
-| Clock trunk width | at least 2 x minimum | not built | |
-| Clock insertion delay, skew | under 3.5 ns, under 0.6 ns | 3.325 ns, 0.626 ns at the slow corner with placement parasitics (an estimate before routing) | columns-4 |
-| Idle standard-cell power | under 15% of the combine pass | not measured | |
-| Memory BIST | passes on every macro in final-netlist simulation | passes on the RTL; the project check `bist-netlist` passed on the synthesized netlist of an earlier RTL; no final netlist yet | bench `test=bist` |
-| Utilization | 52% of the area left by macros and halos | 36.4% | columns-3 |
+| Static IR drop per rail at 1.25 x combine-pass power | under 2% (1.6% at the combine-pass power) | @IR@ | sign-off `ir` |
+| Supply current density | under 60% of the LEF DC limit | worst element 22.8% of the limit (a Metal1 rail), every strap, ring, via array and pad connection below 60% | `check-em` |
+| Clock trunk width | at least 2 x minimum | 547 of 1876 segments at minimum width, all Metal2 pin stubs | `check-trunk` |
+| Clock insertion delay, skew | under 3.5 ns, under 0.6 ns | 3.706 ns, 0.653 ns | `check-clock` |
+| Idle standard-cell power | under 15% of the combine pass | not measured: the netlist bench does not build | `check-idle-power` |
+| Memory BIST | passes on every macro in final-netlist simulation | @BIST@ | `bist-netlist` |
+| Utilization | 52% of the area left by macros and halos | 51.91% | `check-utilization` |
+| Cells | about 31,000 (estimate) | 40,295 logic cells | sign-off `size` |
 
 ## Repository
 
@@ -73,6 +78,11 @@ Icarus Verilog, KLayout, Python 3 with NumPy, and the IHP SG13G2 kit in
 `$PDK_ROOT`. Only `SIGNOFF PASS` from `signoff run signoff/acq_chip.toml`
 counts as signed off.
 
+One sign-off item stands open for the command itself: its routing check counts
+the signal ports' bond pads, whose only pin is on TopMetal2, as signal nets
+above Metal5. The run's own figures stand in for it: no routed signal wire lies
+on TopMetal1 or TopMetal2 (the row in signoff/pending gives them).
+
 ## Use
 
 | Command | What it does |
@@ -80,4 +90,7 @@ counts as signed off.
 | `make test` | what CI runs: model self-test, unit benches, bench, coverage and mutants under sign-off, flow through global placement with its checks, early sign-off on the placed database |
 | `make cases` | regenerate the bench cases in tests/cases from the model |
 | `make place` | synthesis, floorplan with pads, macros and grid, global placement |
+| `make cts`, `make route` | the clock tree, then global and detailed routing, each with its clock and slack report |
+| `make eco` | the finish stage with seal ring and fill, then the ECO on the routed database and a new GDS |
+| `make picture` | the layout picture of the final GDS in runs/ |
 | `make signoff` | the whole flow to GDS, then `signoff run` and the project checks |
