@@ -640,7 +640,10 @@ The clock step of the flow builds the tree in four parts.
 
 #. ``flow/clock_prepare.tcl`` finds the five root gates (the ``sg13g2_slgcp_1``
    cells on the pad's clock net outside the SRAM wrappers) and places them in a
-   row at the centre of the central column, 12 um apart.
+   row at the centre of the central column, 12 um apart. The tree builder then
+   moves every clock gate to the middle of the net that it drives, so each root
+   gate ends at the centre of its own branch (the engine's at (1689.6,
+   2094.1) um in run ``frozen``), and the trunk runs on to it.
 #. The tree builder then buffers ``clk_core`` from its pad. It counts every
    clock gate as a macro sink and clusters them by two within 100 um, so the
    top of the tree runs from the pad through the west gap to the root gates,
@@ -656,35 +659,36 @@ The clock step of the flow builds the tree in four parts.
    balance branches behind clock gates against each other.
 #. ``flow/clock_repair.tcl`` gives every net from the pad to a clock gate the
    non-default rule ``clock_trunk`` (twice the minimum width and spacing on
-   Metal1 to Metal5), reads the constraints again with the tree built, and
-   repairs setup and hold at the slow and fast corners.
+   Metal1 to Metal5), reads the constraints again with the tree built, repairs
+   setup and hold at the slow and fast corners, balances the branches a second
+   time, because the repair moves them, and repairs again.
+#. The ECO stage splits every clock net that drives more than eight pins, the
+   kit's fanout limit, with ``sg13g2_buf_16`` buffers.
 
-You can read the insertion delay and skew of each stage with ``make cts`` and
-``make route``, which print them for the slow and fast corners
-(``flow/clock_report.tcl``). Run ``columns-4`` gave these figures after the
-tree step, with placement parasitics, so they are estimates until the routed
-tree is extracted:
+You can read the insertion delay and skew of each stage with ``make cts``,
+``make route`` and ``make eco``, which print them for the slow and fast
+corners (``flow/clock_report.tcl``), and on the final layout with
+``check-clock``, which reads the sign-off run's parasitics. Run ``final`` gave:
 
-.. list-table:: Tree after the clock step, run columns-4
+.. list-table:: Tree of run final, slow corner
    :header-rows: 1
 
-   * - Corner
-     - Sinks
+   * - Stage
+     - Parasitics
      - Insertion
      - Skew
-   * - Slow
-     - 4831
-     - 3.325 ns
-     - 0.626 ns
-   * - Fast
-     - 4831
-     - 1.795 ns
-     - 0.424 ns
+   * - Clock step
+     - placement estimate
+     - 3.777 ns
+     - 0.517 ns
+   * - After the ECO (``check-clock``)
+     - sign-off extraction
+     - 3.706 ns
+     - 0.653 ns
 
-The slow-corner skew is 26 ps over the limit. The earliest sinks are BANK4's
-clock pins (2.699 ns) and the output registers of WORK1, BUF0 and BUF1. BANK4's
-branch was balanced to 3.244 ns and arrived 0.55 ns earlier after legalization
-and timing repair, so the balance has to be repeated after the repair.
+Both miss their limits. The latest sinks are BANK1's output registers, which
+stand along 860 um of their channel behind one ``sg13g2_slgcp_1`` and two
+buffer levels; the earliest are FFT registers at 3.05 ns.
 
 Test
 ----

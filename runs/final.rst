@@ -107,3 +107,56 @@ before it: the repair buffered the long BIST address bus on its old routes, and
 the new route of the whole design lengthened it (``u_mbist.bist_addr[0]`` to
 BUF1, -2.52 ns). The ECO has to repair after its own reroute, or keep the
 routes it did not touch.
+
+Whole sign-off run
+------------------
+
+``signoff run signoff/acq_chip.toml -j 10 --record`` judged the ECO's layout in
+the func, bist and shift modes at the slow, typical and fast corners in 48
+minutes and wrote runs/signoff.csv. Its verdict::
+
+   SIGNOFF FAIL acq_chip (not signed off): 23 passed; failed: routing, antenna, drc, slack, clocks, electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+Lock, design, bench, coverage, mutants, gatesim (14 runs on both netlists),
+size, equivalence, the RTL match, structure, crossings, placement, macros,
+grid, parasitics, corners, constrained, exceptions, sdc, power, IR, LVS and the
+goals passed. Each failing item now stands in signoff/pending with its figure
+and cause; the main ones:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Figure
+     - Cause
+   * - slack
+     - setup -3.879 ns (206 endpoints), hold -0.313 ns slow, -0.178 ns fast
+     - BIST address bus rerouted longer after its repair; capture clock slew
+   * - electrical
+     - 625 slew and 279 capacitance pins over at the slow corner
+     - the same long routes
+   * - clocks
+     - 534 ps clock-pin slew in the capture unit (84 pins)
+     - a weak leaf of the capture branch
+   * - routing, drc
+     - 46,097 minimum-area markers on Metal2 to Metal4
+     - the ECO wrote its database after extraction
+   * - drc
+     - fill density and coverage; 6 supply-pad straps without slits
+     - fill script and pad straps
+   * - antenna
+     - 1 net, ratio 247 against 200
+     - three repair rounds were not enough
+   * - routing
+     - 44 port pins on TopMetal2
+     - the bond pads; a 'tool:' row
+
+Figures: 24.53 mW in the combine pass at the slow corner (9.23 mW in the clock
+network), IR drop 0.30% (3.29 mV) on VDD and 0.20% on VSS, clock latency
+3.060 ns and skew 0.796 ns as sign-off measures them (the mean arrival and the
+spread of registers on port paths), 825,539 um2 of cells, 4,277 mm of signal
+wire with no wire on TopMetal1 or TopMetal2. The project checks on the same
+layout: ``check-em`` PASS (worst 22.8% of the limit), ``check-utilization``
+PASS (52.17%), ``scan-shift-sim`` PASS, ``reset-xcheck`` PASS, ``bist-netlist``
+PASS, ``check-clock`` FAIL (3.706 ns, 0.653 ns), ``check-trunk`` FAIL (547
+Metal2 stubs), ``check-idle-power`` FAIL (the bench does not build).

@@ -15,6 +15,8 @@ columns-4,global route,,,,0,,813443
 frozen-60,global route,-0.846,-107.0,-0.117,1426,,
 frozen,global route,-0.738,-89.5,-0.184,85,,
 frozen,clock tree,-0.508,-1.9,0.044,,,
-frozen,detailed route,0.152,0.0,-1.134,0,0,
+frozen,detailed route,,,,0,0,
 final,clock tree,0.001,0.0,0.054,,,
-final,detailed route,0.147,0.0,-1.026,0,0,
+final,detailed route,,,,0,0,
+final,eco,-2.517,-15.8,-0.362,0,0,825539
+final,sign-off,-3.879,,-0.313,,46097,825539

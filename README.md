@@ -18,18 +18,20 @@ the 64 pads ring the core.
 ## Status
 
 The design is not signed off. A whole `signoff run` on the routed, filled and
-ECO-repaired layout ends in SIGNOFF OPEN: every check that fails stands in
-signoff/pending with its figure. The misses are setup and slew on the long BIST
+ECO-repaired layout of run final passes 23 checks and fails six (runs/final.rst),
+and every item that fails stands in signoff/pending with its figure. The misses are setup and slew on the long BIST
 address bus, hold at BUF0's data inputs, clock slew in the capture unit, one
-antenna net, DRC fill density and supply-strap slits, and the clock insertion
-delay, skew and trunk width measured by the project's scripts.
+antenna net, minimum-area markers that the ECO dropped, DRC fill density and
+supply-strap slits, and the clock insertion delay, skew, trunk width and idle
+power measured by the project's scripts. IR drop and supply electromigration,
+the headline, meet their limits with wide margins.
 
 The RTL is frozen at commit 9d4b003 (`git log -1 -- rtl`): a later RTL change
 needs a reason from a report, a review or a failing test, given in its commit.
 The outline is fixed at the same point: a core of 2271.84 x 2271.78 um
 (5,161,121 um2) in a die of 3150 x 3150 um (9,922,500 um2), set from 52%
 utilization of the area that the SRAMs and their 30 um halos leave
-(doc/plan.rst, Core size). The routed cells fill 51.9% of it.
+(doc/plan.rst, Core size). The final cells fill 52.17% of it.
 
 The cell count is above the plan's estimate: 40,295 logic cells at
 `DOPPLER_OUTPUTS` = 8 in the final netlist (runs/synthesis_count.rst).
@@ -45,13 +47,13 @@ Slow corner is 1.08 V, 125 C.
 | Core clock, `func` and `bist`, slow corner with OCV | 106 MHz, setup and hold slack >= 0 | setup -3.879 ns on the BIST address bus to BUF0 and BUF1 (206 endpoints); hold -0.313 ns slow, -0.178 ns fast at BUF0's data inputs | sign-off `slack` |
 | Period | at most 26,000 cycles | 23,736 | bench `test=workload` |
 | Search, one satellite at one bin | at most 580,000 cycles at 8 outputs | 556,072 | bench `test=workload` |
-| Static IR drop per rail at 1.25 x combine-pass power | under 2% (1.6% at the combine-pass power) | @IR@ | sign-off `ir` |
+| Static IR drop per rail at 1.25 x combine-pass power | under 2% (1.6% at the combine-pass power) | VDD 0.30% (3.29 mV), VSS 0.20% (2.20 mV) at the combine-pass power, so 0.38% and 0.25% at 1.25 times | sign-off `ir` |
 | Supply current density | under 60% of the LEF DC limit | worst element 22.8% of the limit (a Metal1 rail), every strap, ring, via array and pad connection below 60% | `check-em` |
 | Clock trunk width | at least 2 x minimum | 547 of 1876 segments at minimum width, all Metal2 pin stubs | `check-trunk` |
 | Clock insertion delay, skew | under 3.5 ns, under 0.6 ns | 3.706 ns, 0.653 ns | `check-clock` |
 | Idle standard-cell power | under 15% of the combine pass | not measured: the netlist bench does not build | `check-idle-power` |
-| Memory BIST | passes on every macro in final-netlist simulation | @BIST@ | `bist-netlist` |
-| Utilization | 52% of the area left by macros and halos | 51.91% | `check-utilization` |
+| Memory BIST | passes on every macro in final-netlist simulation | BIST_PASS with BIST_RESULT clear on all 13 macros | `bist-netlist` |
+| Utilization | 52% of the area left by macros and halos | 52.17% (825,539 um2 of cells in 1,582,460 um2) | `check-utilization` |
 | Cells | about 31,000 (estimate) | 40,295 logic cells | sign-off `size` |
 
 ## Repository
