@@ -18,13 +18,14 @@ the 64 pads ring the core.
 ## Status
 
 The design is not signed off. A whole `signoff run` on the routed, filled and
-ECO-repaired layout of run final passes 23 checks and fails six (runs/final.rst),
-and every item that fails stands in signoff/pending with its figure. The misses are setup and slew on the long BIST
-address bus, hold at BUF0's data inputs, clock slew in the capture unit, one
-antenna net, minimum-area markers that the ECO dropped, DRC fill density and
-supply-strap slits, and the clock insertion delay, skew, trunk width and idle
-power measured by the project's scripts. IR drop and supply electromigration,
-the headline, meet their limits with wide margins.
+ECO-repaired layout of run final passes 23 checks and fails six
+(runs/final.rst), and every item that fails stands in signoff/pending with its
+figure. The misses are setup and slew on the long BIST address bus, hold at
+BUF0's data inputs, clock slew in the capture unit, one antenna net,
+minimum-area markers that the ECO dropped, DRC fill density and supply-strap
+slits, and the clock insertion delay, skew, trunk width and idle power that the
+project's scripts measure. IR drop and supply electromigration, the headline,
+meet their limits with wide margins.
 
 The RTL is frozen at commit 9d4b003 (`git log -1 -- rtl`): a later RTL change
 needs a reason from a report, a review or a failing test, given in its commit.
