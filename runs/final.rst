@@ -160,3 +160,10 @@ layout: ``check-em`` PASS (worst 22.8% of the limit), ``check-utilization``
 PASS (52.17%), ``scan-shift-sim`` PASS, ``reset-xcheck`` PASS, ``bist-netlist``
 PASS, ``check-clock`` FAIL (3.706 ns, 0.653 ns), ``check-trunk`` FAIL (547
 Metal2 stubs), ``check-idle-power`` FAIL (the bench does not build).
+
+With those rows in signoff/pending, the same run repeated on the same layout
+(``--out build/signoff/acq_chip_open``, 51 minutes) ended::
+
+   SIGNOFF OPEN acq_chip (not signed off): 24 passed; open: routing, antenna, drc, slack, clocks, electrical; not applicable: frozen, rebuilt, levels, faults
+
+and its figures matched runs/signoff.csv (``record``, 23 of 23).

@@ -18,9 +18,9 @@ the 64 pads ring the core.
 ## Status
 
 The design is not signed off. A whole `signoff run` on the routed, filled and
-ECO-repaired layout of run final passes 23 checks and fails six
-(runs/final.rst), and every item that fails stands in signoff/pending with its
-figure. The misses are setup and slew on the long BIST address bus, hold at
+ECO-repaired layout of run final ends in SIGNOFF OPEN: 24 checks pass, and
+every item of the six that fail stands in signoff/pending with its figure
+(runs/final.rst). The misses are setup and slew on the long BIST address bus, hold at
 BUF0's data inputs, clock slew in the capture unit, one antenna net,
 minimum-area markers that the ECO dropped, DRC fill density and supply-strap
 slits, and the clock insertion delay, skew, trunk width and idle power that the
