@@ -101,8 +101,12 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/clock_repair.tcl
 
 # Routing
-# Slew, capacitance, setup and hold are repaired on global-route parasitics at both
-# corners before detailed routing, so that the ECO on extracted wires has little left.
+# Repair at global route is skipped. On global-route parasitics at 54,000 cells,
+# repair_design took 2,987 s and hold repair at the SRAM inputs had not ended after
+# more than an hour (clean-checkout run of commit 22b7d48), so the route stage did not
+# finish. Slew, capacitance, fanout, setup and hold are repaired by the ECO on the
+# extracted wires instead, where new nets get placement estimates (flow/eco.tcl).
+export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_prepare.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 

@@ -79,6 +79,7 @@ set gap [expr {round(5.0 * $dbu)}]
 set grid [expr {round(0.005 * $dbu)}]
 
 set pads 0
+set pad_boxes {}
 set straps {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
@@ -91,6 +92,7 @@ foreach inst [$block getInsts] {
   } else {
     continue
   }
+  lappend pad_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   set x0 [expr {[$box xMin] + $inset}]
   set x1 [expr {[$box xMax] - $inset}]
 
@@ -169,6 +171,32 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name pad_straps -existing
 add_pdn_connect -grid pad_straps -layers {TopMetal1 TopMetal2}
 pdngen
+
+# Keep TopVia2 out of the supply pads
+# The connection also puts arrays where a strap crosses the pad's own TopMetal1 under
+# its bond pad, where the kit's rules bar TopVia2 (Pad.kR, Pad.gR: 10,800 and 1,536
+# markers in run closure). Each strap meets its pad on its own layer and its ring
+# outside the pad, so no array inside a pad is needed.
+set pad_vias 0
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia]} continue
+      set via [$box getBlockVia]
+      if {$via eq "NULL"} { set via [$box getTechVia] }
+      if {[[$via getBottomLayer] getName] ne "TopMetal1" || [[$via getTopLayer] getName] ne "TopMetal2"} continue
+      foreach pad $pad_boxes {
+        lassign $pad px0 py0 px1 py1
+        if {[$box xMax] > $px0 && [$box xMin] < $px1 && [$box yMax] > $py0 && [$box yMin] < $py1} {
+          odb::dbSBox_destroy $box
+          incr pad_vias
+          break
+        }
+      }
+    }
+  }
+}
+puts "removed $pad_vias TopVia2 arrays inside the north and south supply pads"
 
 # Check that every VSS strap has its array to the ring
 foreach strap $straps {
