@@ -33,9 +33,10 @@ early: place
 	signoff run $(CONFIG) -j $(SIGNOFF_THREADS) --early $(PLACED) --out build/signoff/early
 
 # Rebuild every stage to GDS with the ECO, then run sign-off and the project checks
+# The run renews runs/signoff.csv, which is committed with the figures it gives.
 signoff: eco
 	status=0; \
-	signoff run $(CONFIG) -j $(SIGNOFF_THREADS) --out build/signoff/acq_chip || status=1; \
+	signoff run $(CONFIG) -j $(SIGNOFF_THREADS) --record --out build/signoff/acq_chip || status=1; \
 	if [ -f signoff/scripts.mk ]; then \
 	  $(MAKE) -f signoff/scripts.mk project-checks FLOW_VARIANT=$(ECO_VARIANT) || status=1; \
 	fi; \

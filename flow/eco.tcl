@@ -37,6 +37,13 @@ proc extract {name} {
   }
 }
 
+# Estimate every net from its placement first
+# The timer keeps the extracted wires of the nets in the SPEF, read below, and the
+# repair estimates each net that it makes or changes from its Steiner tree. Read from a
+# SPEF alone, a new net had no wire at all: run closure's ECO put a buf_1 before 19
+# loads that read 821 fF once routed, and setup went from -0.471 to -3.356 ns.
+estimate_parasitics -placement
+
 # Extract the routed database in a session of its own
 # Extraction orders the wires again, and the router then reads the wires that the ECO
 # keeps as diagonal segments (DRT-1010).
@@ -71,6 +78,8 @@ set before [dict create]
 foreach net [$block getNets] {
   if {![$net isSpecial]} { dict set before [$net getName] [connections $net] }
 }
+set masters [dict create]
+foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
 
 # Clock an SRAM earlier where its read path misses
 # The balance left delay cells between each SRAM's clock gate and its clock pins. A cell
@@ -114,13 +123,69 @@ puts "removed $advanced delay cells from SRAM clock branches"
 remove_fillers
 global_route -start_incremental
 
+# Split clock nets that drive more than eight pins, the kit's fanout limit
+# The tree builder leaves the roots of some small trees above it (bist_clk 32 and
+# spi_sclk 16 loads in run closure). Each group of loads, taken in order of x, gets a
+# sg13g2_buf_16 at its centre.
+proc pin_of {iterm} {
+  set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] != 1} { error "clock load $name not found" }
+  return $pin
+}
+set split 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} continue
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [string match *antenna* [[[$iterm getInst] getMaster] getName]]} continue
+    lassign [[$iterm getInst] getLocation] x y
+    lappend loads [list $iterm $x $y]
+  }
+  if {[llength $loads] <= 8} continue
+  set loads [lsort -integer -index 1 $loads]
+  set groups [expr {([llength $loads] + 7) / 8}]
+  set size [expr {([llength $loads] + $groups - 1) / $groups}]
+  for {set first 0} {$first < [llength $loads]} {incr first $size} {
+    set group [lrange $loads $first [expr {$first + $size - 1}]]
+    set pins {}
+    set sum_x 0
+    set sum_y 0
+    foreach load $group {
+      lassign $load iterm x y
+      lappend pins [pin_of $iterm]
+      incr sum_x $x
+      incr sum_y $y
+    }
+    insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $pins -buffer_name clock_split -net_name clock_split_net \
+      -location [list [expr {$sum_x / double([llength $group]) / $dbu}] [expr {$sum_y / double([llength $group]) / $dbu}]]
+    incr split
+  }
+  puts "split [$net getName]: [llength $loads] loads in groups of up to $size"
+}
+puts "split clock nets with $split buffers"
 
 repair_design -verbose
 source flow/removal_repair.tcl
 repair_timing -setup -hold -verbose -repair_tns 100 \
   -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN)
+# Legalize the new and resized cells around the others
+# Left free, the placer moved thousands of cells to make room, and the incremental
+# global route of their nets, trunk nets on the non-default rule among them, had not
+# ended after 30 minutes (trial on run closure).
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $masters $name]} continue
+  if {[dict get $masters $name] ne [[$inst getMaster] getName]} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
 detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+puts "legalized the ECO's cells around [llength $locked] held cells"
 check_placement -verbose
+report_slack eco_repaired slow
 
 # Route the touched nets again and leave the rest as they are
 set touched 0
@@ -132,7 +197,7 @@ foreach net [$block getNets] {
   incr touched
 }
 puts "rerouting $touched touched nets"
-global_route -end_incremental -verbose
+global_route -end_incremental -congestion_iterations 10 -allow_congestion -verbose
 set route_args [list -output_drc $::env(ECO_OUTPUT)/eco_route_drc.rpt -verbose 1]
 detailed_route {*}$route_args
 
@@ -145,13 +210,33 @@ while {[check_antennas] && $rounds < 5} {
   incr rounds
 }
 
+# Route open clock nets again
+# The router's repair moves the wires of nets that the ECO did not touch, and in run
+# closure it left four clk_core trunk nets on their non-default rule open, with no
+# marker. Their wires are taken away and routed again on their guides.
+source flow/net_opens.tcl
+for {set round 0} {1} {incr round} {
+  set open [net_opens [clock_nets $block]]
+  puts "open clock nets after route $round: [llength $open]"
+  if {![llength $open] || $round == 3} break
+  foreach item $open {
+    lassign $item net line
+    puts "  $line"
+    odb::dbWire_destroy [$net getWire]
+  }
+  detailed_route {*}$route_args
+}
+if {[llength $open]} {
+  error "[llength $open] clock nets still open: [join [lmap item $open { lindex $item 1 }] {; }]"
+}
+
 # Fill and connect the new cells
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
 # Write the database before extraction, which drops the router's minimum-area patches
-write_db $::env(ECO_OUTPUT)/6_1_fill.odb
+write_db $::env(ECO_OUTPUT)/6_1_eco.odb
 write_sdc $::env(ECO_OUTPUT)/6_1_fill.sdc
 
 define_process_corner -ext_model_index 0 X

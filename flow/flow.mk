@@ -117,6 +117,11 @@ eco: finish
 	  $(foreach name,SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN FILL_CELLS,$(name)="$$(sed -n 's/^export $(name) = //p' flow/config.mk)") \
 	  $(ROUTING_LAYERS) openroad -threads $(FLOW_THREADS) -no_init -exit flow/eco.tcl 2>&1 | tee $(ECO_LOGS)/6_0_eco.log; \
 	  test $${PIPESTATUS[0]} -eq 0
+	TRUNK_INPUT=$(ECO_RESULTS)/6_1_eco.odb TRUNK_OUTPUT=$(ECO_RESULTS)/6_1_fill.odb TRUNK_REPORTS=$(ECO_REPORTS) \
+	  $(ROUTING_LAYERS) openroad -threads $(FLOW_THREADS) -no_init -exit flow/trunk_widen.tcl 2>&1 | tee $(ECO_LOGS)/6_0_trunk.log; \
+	  test $${PIPESTATUS[0]} -eq 0
+	OPENS_ODB=$(ECO_RESULTS)/6_1_fill.odb openroad -no_init -exit flow/check_opens.tcl 2>&1 | tee $(ECO_LOGS)/6_0_opens.log; \
+	  test $${PIPESTATUS[0]} -eq 0
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
 	$(call seal_and_fill,$(ECO_RESULTS))
 	for corner in slow fast; do \
@@ -124,10 +129,9 @@ eco: finish
 	    $(ROUTING_LAYERS) openroad -threads $(FLOW_THREADS) -no_init -exit flow/clock_report.tcl || exit 1; \
 	done
 
-# Widen the clk_core trunk's pin accesses on the routed ECO database
-# Tried on run final's ECO database only; the ECO target does not call it yet.
+# Widen the clk_core trunk's pin accesses on the routed ECO database, alone
 trunk-widen:
-	TRUNK_INPUT=$(ECO_RESULTS)/6_1_fill.odb TRUNK_OUTPUT=$(ECO_RESULTS)/6_1_trunk.odb TRUNK_REPORTS=$(ECO_REPORTS) \
+	TRUNK_INPUT=$(ECO_RESULTS)/6_1_eco.odb TRUNK_OUTPUT=$(ECO_RESULTS)/6_1_trunk.odb TRUNK_REPORTS=$(ECO_REPORTS) \
 	  $(ROUTING_LAYERS) openroad -threads $(FLOW_THREADS) -no_init -exit flow/trunk_widen.tcl
 
 # Draw the final GDS for the run records

@@ -119,16 +119,25 @@ proc net_open_pins {net} {
   return $open
 }
 
-# The given nets: one line for each open net
+# The given nets: a pair of the net and a line for each open net
 proc net_opens {nets} {
-  set lines {}
+  set items {}
   foreach net $nets {
     set open [net_open_pins $net]
     if {[llength $open]} {
-      lappend lines "[$net getName]: [llength $open] pins apart, [lindex $open 0]"
+      lappend items [list $net "[$net getName]: [llength $open] pins apart, [lindex $open 0]"]
     }
   }
-  return $lines
+  return $items
+}
+
+# The routed signal nets of the block
+proc routed_nets {block} {
+  set nets {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} { lappend nets $net }
+  }
+  return $nets
 }
 
 # The clock nets of the block

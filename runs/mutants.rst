@@ -1,17 +1,22 @@
 mutants: surviving mutants of the sign-off draw
 ===============================================
 
-Sign-off's mutants check draws 30 mutants of the RTL (20 of them in control
-logic) and runs the bench on each. ``signoff run signoff/acq_chip.toml --only
-bench,mutants -j 4`` on the bench of commit 22b7d48 (before) and 7331b2c
+Sign-off's mutants check draws 30 mutants over all modules and 20 more in
+control logic, and runs the bench on each. ``signoff run signoff/acq_chip.toml
+--only bench,mutants -j 4`` on the bench of commit 22b7d48 (before) and 7331b2c
 (after) gave::
 
    before  PASS mutants  27 of 30 caught, control 17 of 20; survivors 5, 17, 24, 90, 99, 107
    after   PASS mutants  28 of 30 caught (93.3%, at least 85), control 17 of 20 (85%)
            5,all,caught,test=strong_period,"rtl/acq_combiner.sv:215: ...gen_period[10].value[8] stuck at 0 ..."
 
-The draw counts one mutant more as caught than its survivor list names; the
-survivors after the change are 17, 24, 90, 99 and 107.
+Survivors 17 and 24 belong to the draw over all modules, and 90, 99 and 107 to
+the draw in control logic. The same command with ``-j 3`` on commit 31e83f4
+gave the same result, in 7 minutes 49 seconds::
+
+   PASS  mutants      2 of 2 items passed, 468 s
+   pass all 93.333 % (at least 85), 28 of 30 caught (0 others proved equivalent)
+   pass control 85 % (at least 70), 17 of 20 caught (0 others proved equivalent)
 
 Killed
 ------
@@ -39,15 +44,17 @@ Survivors
        ``clk_sample`` is held still, so no check taken from it can tell one
        cycle from the other.
    * - 24
-     - BUF1's clock-gate test pin stuck at 1
-     - The macro's clock then runs with ``A_MEN`` low, which costs only power.
-       An assertion on the gated clock would have to reach inside the design,
-       which the bench does not do, and the cell has no name in the netlist.
+     - BUF1's clock-gate test pin stuck at 1 (pin ``SCE`` of
+       ``u_core.u_buf1.u_macro_gate.gate``)
+     - The macro's clock then runs with ``A_MEN`` low, which costs only power
+       and changes no pin of the chip. Only a check inside the design sees it
+       (see below).
    * - 90
-     - the BIST done flag without its reset
+     - the BIST done flag without its reset (``u_core.u_mbist.done``)
      - Only the sequencer reads it, in its BIST state, and the BIST clock's
-       first edge clears it one cycle before that. ``reset-xcheck`` checks
-       outputs only, so its four-state run cannot see it either.
+       first edge clears it at the edge that enters that state. Only a
+       four-state check inside the design sees it (see below), and
+       ``reset-xcheck`` checks outputs only.
    * - 99
      - the code generator's taps reloaded every cycle
      - The taps follow the latched PRN, which changes only when a search is
@@ -62,6 +69,25 @@ Two mutants named after the first full pass, the combiner's unused ``busy``
 output and the exponents not cleared at start, were not in this draw. The
 first has no reader in ``acq_core``, and every exponent is written again in
 every period before the combine pass reads it.
+
+Checks inside the design
+------------------------
+
+Mutants 24 and 90 stay survivors, because no bench check can reach them at
+every level where the bench runs. The mutants check builds the bench against a
+flat netlist of the RTL (one module ``acq_chip`` with numbered nets), and gate
+simulation against flat netlists, with the same defines as the RTL run
+(``-DFUNCTIONAL -DUNIT_DELAY=``). A reference into ``dut`` can therefore not be
+confined to the RTL run, and the design check fails it in any case. A scratch
+copy of the bench with an idle-clock count on ``u_buf1.macro_clk`` and a check
+of ``u_mbist.done`` at the rise of ``rst_n`` elaborated on the RTL, but not on
+the mutants check's netlist, and failed the design check::
+
+   %Error: build/mutants_tb/probe/acq_chip_tb.sv:73:24: Can't find definition of 'u_core' in dotted scope/variable: 'dut.u_core'
+   fail bench/inside: 4 places where the bench reaches inside the design: tb/acq_chip_tb.sv:73 dut.u_core, ...
+
+A four-state check of ``done`` needs a four-state simulator as well, which the
+bench's Verilator runs are not. The bench was left unchanged.
 
 Not covered
 -----------
