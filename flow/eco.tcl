@@ -14,8 +14,9 @@ foreach corner {slow fast} {
     read_liberty -corner $corner build/flow/views/RM_IHPSG13_1P_${size}_c2_bm_bist_[lindex $views 2].lib
   }
 }
-puts "reading $::env(ECO_INPUT)"
-read_db $::env(ECO_INPUT)/6_final.odb
+set pass $::env(ECO_PASS)
+puts "ECO pass $pass on $::env(ECO_DB)"
+read_db $::env(ECO_DB)
 read_sdc constraints/acq_chip_flow.sdc
 source $kit/setRC.tcl
 set_propagated_clock [all_clocks]
@@ -49,7 +50,7 @@ estimate_parasitics -placement
 # keeps as diagonal segments (DRT-1010).
 exec openroad -threads [thread_count] -no_init -exit flow/eco_extract.tcl >@ stdout 2>@ stderr
 foreach corner {slow fast} {
-  read_spef -corner $corner $::env(ECO_OUTPUT)/eco_before.spef
+  read_spef -corner $corner $::env(ECO_OUTPUT)/${pass}_before.spef
 }
 
 # Rename nets that share an instance's name, which a Verilog netlist cannot hold
@@ -62,7 +63,7 @@ foreach net [$block getNets] {
 }
 puts "renamed $renamed nets"
 
-report_slack eco_before slow
+report_slack ${pass}_before slow
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # Note each net's pins, their places and cells, to find the nets that the repair touches
@@ -99,7 +100,7 @@ set advanced 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] ne "BLOCK"} continue
   set macro [$inst getName]
-  for {set round 0} {$round < 4} {incr round} {
+  for {set round 0} {$round < 8} {incr round} {
     set read [pin_slack "$macro/A_DOUT*"]
     if {$read >= 0.05} break
     set inputs 1e9
@@ -185,7 +186,7 @@ detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 puts "legalized the ECO's cells around [llength $locked] held cells"
 check_placement -verbose
-report_slack eco_repaired slow
+report_slack ${pass}_repaired slow
 
 # Route the touched nets again and leave the rest as they are
 set touched 0
@@ -198,7 +199,7 @@ foreach net [$block getNets] {
 }
 puts "rerouting $touched touched nets"
 global_route -end_incremental -congestion_iterations 10 -allow_congestion -verbose
-set route_args [list -output_drc $::env(ECO_OUTPUT)/eco_route_drc.rpt -verbose 1]
+set route_args [list -output_drc $::env(ECO_OUTPUT)/${pass}_route_drc.rpt -verbose 1]
 detailed_route {*}$route_args
 
 # Repair antennas on the rerouted nets, up to five rounds
@@ -236,10 +237,10 @@ global_connect
 check_placement
 
 # Write the database before extraction, which drops the router's minimum-area patches
-write_db $::env(ECO_OUTPUT)/6_1_eco.odb
+write_db $::env(ECO_OUTPUT)/6_1_$pass.odb
 write_sdc $::env(ECO_OUTPUT)/6_1_fill.sdc
 
 define_process_corner -ext_model_index 0 X
-extract eco_after
-report_slack eco_after slow
+extract ${pass}_after
+report_slack ${pass}_after slow
 report_check_types -max_slew -max_capacitance -max_fanout -violators

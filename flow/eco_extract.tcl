@@ -1,6 +1,6 @@
 # Extraction for the ECO
 
-read_db $::env(ECO_INPUT)/6_final.odb
+read_db $::env(ECO_DB)
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(ECO_OUTPUT)/eco_before.spef
+write_spef $::env(ECO_OUTPUT)/$::env(ECO_PASS)_before.spef

@@ -109,15 +109,20 @@ ECO_VARIANT = $(FLOW_VARIANT)_eco
 ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/acq_chip/$(ECO_VARIANT)
 ECO_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/acq_chip/$(ECO_VARIANT)
 ECO_LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/acq_chip/$(ECO_VARIANT)
+# A second pass repairs what the reroute of the first moved, on its extraction.
+define eco_pass
+	ECO_PASS=$(1) ECO_DB=$(2) ECO_OUTPUT=$(ECO_RESULTS) FLOW_REPORTS=$(ECO_REPORTS) \
+	  RCX_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules \
+	  $(foreach name,SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN FILL_CELLS,$(name)="$$(sed -n 's/^export $(name) = //p' flow/config.mk)") \
+	  $(ROUTING_LAYERS) openroad -threads $(FLOW_THREADS) -no_init -exit flow/eco.tcl 2>&1 | tee $(ECO_LOGS)/6_0_$(1).log; \
+	  test $${PIPESTATUS[0]} -eq 0
+endef
 eco: finish
 	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS)
 	cp $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/mem.json $(FLOW_RESULTS)/clock_period.txt $(ECO_RESULTS)/
-	ECO_INPUT=$(FLOW_RESULTS) ECO_OUTPUT=$(ECO_RESULTS) FLOW_REPORTS=$(ECO_REPORTS) \
-	  RCX_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules \
-	  $(foreach name,SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN FILL_CELLS,$(name)="$$(sed -n 's/^export $(name) = //p' flow/config.mk)") \
-	  $(ROUTING_LAYERS) openroad -threads $(FLOW_THREADS) -no_init -exit flow/eco.tcl 2>&1 | tee $(ECO_LOGS)/6_0_eco.log; \
-	  test $${PIPESTATUS[0]} -eq 0
-	TRUNK_INPUT=$(ECO_RESULTS)/6_1_eco.odb TRUNK_OUTPUT=$(ECO_RESULTS)/6_1_fill.odb TRUNK_REPORTS=$(ECO_REPORTS) \
+	$(call eco_pass,eco1,$(FLOW_RESULTS)/6_final.odb)
+	$(call eco_pass,eco2,$(ECO_RESULTS)/6_1_eco1.odb)
+	TRUNK_INPUT=$(ECO_RESULTS)/6_1_eco2.odb TRUNK_OUTPUT=$(ECO_RESULTS)/6_1_fill.odb TRUNK_REPORTS=$(ECO_REPORTS) \
 	  $(ROUTING_LAYERS) openroad -threads $(FLOW_THREADS) -no_init -exit flow/trunk_widen.tcl 2>&1 | tee $(ECO_LOGS)/6_0_trunk.log; \
 	  test $${PIPESTATUS[0]} -eq 0
 	OPENS_ODB=$(ECO_RESULTS)/6_1_fill.odb openroad -no_init -exit flow/check_opens.tcl 2>&1 | tee $(ECO_LOGS)/6_0_opens.log; \
@@ -131,7 +136,7 @@ eco: finish
 
 # Widen the clk_core trunk's pin accesses on the routed ECO database, alone
 trunk-widen:
-	TRUNK_INPUT=$(ECO_RESULTS)/6_1_eco.odb TRUNK_OUTPUT=$(ECO_RESULTS)/6_1_trunk.odb TRUNK_REPORTS=$(ECO_REPORTS) \
+	TRUNK_INPUT=$(ECO_RESULTS)/6_1_eco2.odb TRUNK_OUTPUT=$(ECO_RESULTS)/6_1_trunk.odb TRUNK_REPORTS=$(ECO_REPORTS) \
 	  $(ROUTING_LAYERS) openroad -threads $(FLOW_THREADS) -no_init -exit flow/trunk_widen.tcl
 
 # Draw the final GDS for the run records
