@@ -166,6 +166,14 @@ foreach net [$block getNets] {
 }
 puts "split clock nets with $split buffers"
 
+# Estimate again, then read the extraction again
+# The edits above can leave nets waiting for a new estimate, and the repair then stops
+# (EST-0104, a second pass in which no SRAM clock cell was removed).
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(ECO_OUTPUT)/${pass}_before.spef
+}
+
 repair_design -verbose
 source flow/removal_repair.tcl
 repair_timing -setup -hold -verbose -repair_tns 100 \

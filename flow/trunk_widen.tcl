@@ -574,6 +574,29 @@ proc keep_clashes {clashes} {
   return $found
 }
 
+# Keep the paths at the markers of an earlier try at their routed width
+# A widened path can pass the router's own repair and still leave a spacing marker
+# beside a pin access (a second ECO pass on run closure). The ECO target then runs the
+# step again with that try's new markers in TRUNK_KEEP.
+if {[info exists ::env(TRUNK_KEEP)]} {
+  set file [open $::env(TRUNK_KEEP)]
+  set clashes {}
+  foreach line [split [read $file] \n] {
+    if {$line eq ""} continue
+    if {![regexp {^\{[^\}]*\} (\S+) (-?\d+) (-?\d+) (-?\d+) (-?\d+) (.*)$} $line -> layer_name x1 y1 x2 y2 sources]} {
+      error "unread marker line in $::env(TRUNK_KEEP): $line"
+    }
+    foreach source $sources {
+      set name [string map {\\ ""} [regsub {^net:} $source ""]]
+      if {[dict exists $trunk_boxes $name]} {
+        lappend clashes [list $name $layer_name [grow [list $x1 $y1 $x2 $y2] [expr {2 * $dbu}]]]
+      }
+    }
+  }
+  close $file
+  progress "kept [keep_clashes $clashes] paths at their routed width at [llength $clashes] markers of the earlier try"
+}
+
 # Keep the trunk paths that crowd a supply wire at the width they were routed at
 # Supply wires are never rerouted here, so only the trunk can give way.
 set index [index_trunk]
@@ -897,8 +920,26 @@ puts $file [join $new \n]
 close $file
 progress "router markers in the windows: [dict size $before] before, [dict size $after] after, [llength $new] new, [llength $gone] gone"
 foreach marker [lrange $new 0 19] { puts "trunk_widen: new marker $marker" }
+# Try again with the paths at the new markers kept, twice at most
+# After the third try the trunk keeps its routed widths, which check-trunk then counts.
 if {[llength $new] > 0} {
-  error "[llength $new] new router markers, listed in $reports/trunk_widen_new_markers.txt"
+  set try [expr {[info exists ::env(TRUNK_TRY)] ? $::env(TRUNK_TRY) : 1}]
+  set keep_file $reports/trunk_widen_keep.txt
+  set file [open $keep_file [expr {$try == 1 ? "w" : "a"}]]
+  puts $file [join $new \n]
+  close $file
+  file delete $unchecked $rewritten_input
+  if {$try < 3} {
+    progress "try $try left [llength $new] new router markers, trying again with their paths kept"
+    set ::env(TRUNK_KEEP) $keep_file
+    set ::env(TRUNK_TRY) [expr {$try + 1}]
+    exec openroad -threads [ord::thread_count] -no_init -exit $script >@ stdout 2>@ stderr
+    exit 0
+  }
+  file copy -force $input $output
+  progress "FAILED: [llength $new] new router markers after $try tries, listed in\
+    $reports/trunk_widen_new_markers.txt; wrote the input unchanged to $output"
+  exit 0
 }
 file rename -force $unchecked $output
 file delete $rewritten_input

@@ -108,3 +108,88 @@ the board driver's edge.
 The latest sinks are registers whose leaf lies 300 to 600 um away. Lifting
 those leaves up the tree (runs closure-3, closure-4 and clk600c) slowed the
 upper nets of the whole branch and was dropped.
+
+Clock pin slew and fanout (runs cts2a to cts2h)
+-----------------------------------------------
+
+Sign-off's clocks check found 49 clock pins over 150 ps at the typical corner
+on run closure's ECO layout (worst 479 ps), all on leaf nets whose buffer
+stood 550 to 700 um from its registers or on long trunk nets into clock gates,
+and the electrical check found 15 clock nets over the fanout limit of 8 (the
+roots of bist_clk, spi_sclk and the thirteen output-register trees). Each
+trial below rebuilt the tree from run closure's placement (``make`` target
+do-4_1_cts, 4 threads, about 4 minutes) and was read at the slow corner with
+estimates (``flow/clock_report.tcl``) and, for the pin slew, at the typical
+corner with estimates, which read more pins over the limit than the
+extraction of run closure did (104 against 49).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Insertion (ns)
+     - Skew (ns)
+     - Pins over 150 ps
+   * - clk600d
+     - the tree of run closure
+     - 3.385
+     - 0.513
+     - 104 (worst 411 ps)
+   * - cts2a
+     - each leaf buffer moved to the mean of its loads
+     - 3.433
+     - 0.593
+     - 19
+   * - cts2b
+     - leaf buffers moved to the median of their loads, before the far-register step
+     - 3.575
+     - 0.686
+     - 15
+   * - cts2c
+     - as cts2b, nets over 8 loads split, far registers from 0.18 ns
+     - 3.461
+     - 0.655
+     - 9
+   * - cts2d
+     - as cts2c, split buffers and far leaf buffers fed beside their driver
+     - 3.636
+     - 0.794
+     - not read; capture ``buf_din`` 0.84 ns behind a long upper net
+   * - cts2e
+     - no leaf moves, split fed beside the driver, far gates fed by a buf_16
+     - 3.511
+     - 0.535
+     - 10 (worst 165 ps)
+   * - cts2f
+     - as cts2e, the pad's first buffer at the core edge
+     - 3.446
+     - 0.535
+     - 10 (worst 165 ps)
+   * - cts2g
+     - as cts2f, every register over 200 um from its leaf gets a leaf
+     - 3.528
+     - 0.573
+     - 0
+   * - cts2h
+     - as cts2f, every register over 400 um from its leaf gets a leaf
+     - 3.446
+     - 0.535
+     - 1 (152 ps)
+
+Moving leaf buffers (cts2a, cts2b) lengthened the nets above them and raised
+the latest arrivals, so it was dropped. The tree of cts2h went into the flow
+(commit b9e782d)::
+
+   moved wire10888 to the core edge at 449.2 1952.0 um
+   split clock nets over the fanout limit with 17 buffers, 17 of them beside the driver
+   fed 11 groups of far clock gates from a buffer beside them
+   moved 1 registers to nearer leaves of their branch, added 115 leaf buffers, 14 of them beside a nearer leaf
+   balancing 32 clock branches to 3.058 ns
+   cts slow clk_core: 4831 sinks, insertion 3.446 ns, skew 0.535 ns (late 2.911 to 3.446, early 2.582 to 3.066)
+
+The pad's buffer at the core edge took the pad cell's output slew from 0.54 to
+0.34 ns and 0.065 ns off every arrival. The far-register leaves and the gate
+feeds cost about 0.06 ns of insertion and 0.02 ns of skew against clk600d, for
+103 fewer pins over the limit. The targets of 3.2 and 0.45 ns at the clock
+step stay missed.

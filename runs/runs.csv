@@ -35,3 +35,13 @@ closure,eco,-2.098,-22.8,-0.774,,0,831955
 closure,sign-off,-3.356,,-0.756,,,831955
 eco-trial,eco,-1.419,-7.2,-0.157,,0,
 closure,sign-off before eco,,,,,12336,
+cts2a,clock tree,0.102,0.0,0.086,,,
+cts2b,clock tree,0.124,0.0,0.080,,,
+cts2c,clock tree,0.077,0.0,0.080,,,
+cts2d,clock tree,0.152,0.0,0.080,,,
+cts2e,clock tree,0.138,0.0,0.084,,,
+cts2f,clock tree,0.091,0.0,0.082,,,
+cts2g,clock tree,0.147,0.0,0.088,,,
+cts2h,clock tree,0.062,0.0,0.077,,,
+eco2-pass1,eco,-0.396,-0.7,-0.063,0,0,
+eco2-pass2,eco,0.142,0.0,0.071,0,0,

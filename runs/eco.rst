@@ -1,0 +1,112 @@
+eco: repair on the routed database in two passes
+================================================
+
+Run closure's ECO (commit ce0d9c8) took the routed layout from setup -0.471 ns
+and hold -0.268 ns to -2.098 and -0.774 ns with the flow's extraction, and to
+-3.356 and -0.756 ns at sign-off. It also left four clk_core trunk nets open.
+This record follows the ECO trials on the same routed database (run closure,
+``build/flow/results/.../closure``) that led to the flow of commit 9aeccf5.
+Each trial ran ``flow/eco.tcl`` on 4 threads next to other runs.
+
+Causes
+------
+
+New nets had no wire. The timer took every wire from the SPEF of the
+extraction, and a net that the repair made or changed had none, so the repair
+saw a fanout buffer before 19 loads as met. Routed, its net read 821 fF and
+the path to BANK3's A_DIN missed by 3.356 ns. The ECO now estimates every net
+from its placement first (``estimate_parasitics -placement``) and then reads
+the SPEF, which replaces the estimate of each net it holds. A net that the
+repair makes or changes gets a Steiner estimate.
+
+The placer moved thousands of cells. Legalizing the new buffers moved
+neighbours, so 3,020 nets counted as touched, trunk nets on their
+non-default rule among them. The incremental global route of those nets
+had not ended after 30 minutes (it sat in maze routing, and gave up the
+rule on ``clknet_2_3_0_core_clk_core``) and the trial was stopped. The ECO now
+holds every cell that the repair left unchanged as LOCKED while
+``detailed_placement`` runs, and sets it back to PLACED after.
+
+The router breaks trunk nets that the ECO did not touch. In every trial the
+detailed route ended with no marker but left six to eight clk_core trunk nets
+open, as in run closure. ``flow/net_opens.tcl`` finds them (wires, vias and pin
+shapes joined by touch on each layer), the ECO takes their wires away and
+routes them again on their guides, and the ECO target fails if any routed
+net of the final database is open (``flow/check_opens.tcl``). On run closure's
+ECO layout the check finds the four open nets that sign-off found::
+
+   open: clknet_2_2_0_core_clk_core: 1 pins apart, u_core.u_regs_gate.gate/CLK does not reach clkbuf_2_2_0_core_clk_core/X
+   open: net10887: 2 pins apart, clock_delay10936/A does not reach wire10888/X
+   open: net10885: 1 pins apart, clkbuf_leaf_15_core_clk_core/A does not reach max_length10886/X
+   open: clknet_0_core_clk_core: 4 pins apart, clkbuf_2_3_0_core_clk_core/A does not reach clkbuf_0_core_clk_core/X
+
+and none on the routed layout before the ECO.
+
+One pass leaves misses. After the first pass the BANK0 read path still
+missed, because the SRAM clock advance had stopped after four delay cells,
+and hold at the CODE and WORK SRAM inputs had moved by up to 0.14 ns in the
+reroute. A second pass repairs on the first pass's extraction, and the advance
+may now take up to eight cells while the macro's inputs keep 0.3 ns.
+
+Trials
+------
+
+Flow's extraction at the slow corner, both corners repaired, margins 0.15 ns
+(setup) and 0.08 ns (hold)::
+
+   eco_before slow slow: WNS -0.471 ns, TNS -3.1 ns, hold WNS -0.268 ns
+   legalized the ECO's cells around 53984 held cells
+   eco_repaired slow slow: WNS 0.140 ns, TNS 0.0 ns, hold WNS 0.080 ns
+   rerouting 691 touched nets
+   open clock nets after route 0: 6
+   open clock nets after route 1: 0
+   eco_after slow slow: WNS -0.396 ns, TNS -0.7 ns, hold WNS -0.063 ns
+
+   eco2_before slow slow: WNS -0.396 ns, TNS -0.7 ns, hold WNS -0.063 ns
+   eco2_repaired slow slow: WNS 0.149 ns, TNS 0.0 ns, hold WNS 0.080 ns
+   rerouting 169 touched nets
+   open clock nets after route 0: 8
+   open clock nets after route 1: 0
+   eco2_after slow slow: WNS 0.142 ns, TNS 0.0 ns, hold WNS 0.071 ns
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Touched nets
+     - Antenna rounds (nets)
+     - Setup, hold after (ns)
+     - Wall time
+   * - run closure's ECO (ce0d9c8)
+     - 2,242
+     - 126, 34, 4, 1, 0
+     - -2.098, -0.774
+     - 42 min on 8 threads
+   * - one pass, cells free
+     - 3,020
+     - not reached
+     - stopped in global route after 30 min
+     -
+   * - pass 1, cells held
+     - 691
+     - 89, 15, 6, 0
+     - -0.396, -0.063
+     - 48 min
+   * - pass 2 on pass 1
+     - 169
+     - 25, 1, 0
+     - +0.142, +0.071
+     - 38 min
+
+The incremental global route took seconds in both passes and ended with no
+overflow. The first pass's repair inserted 255 buffers for slew, capacitance
+and fanout, resized 69 cells and added 113 hold buffers; the second inserted
+102, resized 7 and added 95.
+
+Not checked here
+----------------
+
+These figures come from the flow's own extraction at the slow corner only. Sign-off
+did not run on the trial databases; the clean-checkout run of the same flow
+is judged in runs/closure-2.rst. The trunk widening and the open-net check
+ran after each trial, but no DRC did.
