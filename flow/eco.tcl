@@ -124,6 +124,15 @@ puts "removed $advanced delay cells from SRAM clock branches"
 remove_fillers
 global_route -start_incremental
 
+# Estimate again, then read the extraction again
+# Removing the fillers and starting the incremental route can leave nets waiting for a
+# new estimate, and the next edit then stops (EST-0104, in a second pass in which no
+# SRAM clock cell was removed).
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(ECO_OUTPUT)/${pass}_before.spef
+}
+
 # Split clock nets that drive more than eight pins, the kit's fanout limit
 # The tree builder leaves the roots of some small trees above it (bist_clk 32 and
 # spi_sclk 16 loads in run closure). Each group of loads, taken in order of x, gets a
@@ -166,13 +175,41 @@ foreach net [$block getNets] {
 }
 puts "split clock nets with $split buffers"
 
-# Estimate again, then read the extraction again
-# The edits above can leave nets waiting for a new estimate, and the repair then stops
-# (EST-0104, a second pass in which no SRAM clock cell was removed).
-estimate_parasitics -placement
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(ECO_OUTPUT)/${pass}_before.spef
+# Drive long routed nets from a strong buffer beside their driver
+# The channels between BUF0 and BUF1 and between WORK0 and WORK1 hold the pins of two
+# SRAMs, and the router reached some of their nets round the core's north edge (2,245 um
+# of wire for a 567 um span, 7.7 ns of slew behind an o21ai_1 in run closure). The
+# repair estimates a net from its Steiner tree and left them. Each signal net whose
+# extracted wire breaks a slew or capacitance limit, and that has no port, gets a
+# sg13g2_buf_8 at its driver pin before all of its loads.
+with_output_to_variable violators { report_check_types -max_slew -max_capacitance -violators }
+set long_nets [dict create]
+foreach line [split $violators \n] {
+  if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin_name]} continue
+  set pin [get_pins -quiet $pin_name]
+  if {[llength $pin] != 1} continue
+  set net [get_nets -quiet -of_objects $pin]
+  if {[llength $net] != 1} continue
+  set db_net [$block findNet [get_full_name $net]]
+  if {$db_net eq "NULL" || [$db_net getSigType] ne "SIGNAL" || [llength [$db_net getBTerms]]} continue
+  set driver [$db_net getFirstOutput]
+  if {$driver eq "NULL" || [string match sg13g2_IOPad* [[[$driver getInst] getMaster] getName]]} continue
+  dict set long_nets [$db_net getName] $db_net
 }
+set driven 0
+dict for {name db_net} $long_nets {
+  set driver [$db_net getFirstOutput]
+  set loads {}
+  foreach iterm [$db_net getITerms] {
+    if {[$iterm isInputSignal]} { lappend loads [pin_of $iterm] }
+  }
+  if {[llength $loads] == 0} continue
+  set box [$driver getBBox]
+  insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads -buffer_name eco_drive -net_name eco_drive_net \
+    -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+  incr driven
+}
+puts "drove $driven long routed nets from a buffer beside their driver"
 
 repair_design -verbose
 source flow/removal_repair.tcl
