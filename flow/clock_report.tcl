@@ -20,7 +20,8 @@ if {$routed} {
   # The timer reads the extracted wires only from a SPEF
   set spef [file join $::env(FLOW_REPORTS) clock_report_$corner.spef]
   write_spef $spef
-  read_spef $spef
+  source flow/rc_corners.tcl
+  read_corner_spef $spef $corner
 } else {
   estimate_parasitics -placement
 }

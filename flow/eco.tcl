@@ -25,6 +25,7 @@ set_dont_use [get_lib_cells {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_s
 source flow/fastroute.tcl
 source flow/route_layers.tcl
 source flow/slack_report.tcl
+source flow/rc_corners.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -34,7 +35,7 @@ proc extract {name} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $::env(ECO_OUTPUT)/$name.spef
   foreach corner {slow fast} {
-    read_spef -corner $corner $::env(ECO_OUTPUT)/$name.spef
+    read_corner_spef $::env(ECO_OUTPUT)/$name.spef $corner $corner
   }
 }
 
@@ -50,7 +51,7 @@ estimate_parasitics -placement
 # keeps as diagonal segments (DRT-1010).
 exec openroad -threads [thread_count] -no_init -exit flow/eco_extract.tcl >@ stdout 2>@ stderr
 foreach corner {slow fast} {
-  read_spef -corner $corner $::env(ECO_OUTPUT)/${pass}_before.spef
+  read_corner_spef $::env(ECO_OUTPUT)/${pass}_before.spef $corner $corner
 }
 
 # Rename nets that share an instance's name, which a Verilog netlist cannot hold
@@ -130,7 +131,7 @@ global_route -start_incremental
 # SRAM clock cell was removed).
 estimate_parasitics -placement
 foreach corner {slow fast} {
-  read_spef -corner $corner $::env(ECO_OUTPUT)/${pass}_before.spef
+  read_corner_spef $::env(ECO_OUTPUT)/${pass}_before.spef $corner $corner
 }
 
 # Split clock nets that drive more than eight pins, the kit's fanout limit
