@@ -172,11 +172,17 @@ define_pdn_grid -name pad_straps -existing
 add_pdn_connect -grid pad_straps -layers {TopMetal1 TopMetal2}
 pdngen
 
-# Keep TopVia2 out of the supply pads
-# The connection also puts arrays where a strap crosses the pad's own TopMetal1 under
-# its bond pad, where the kit's rules bar TopVia2 (Pad.kR, Pad.gR: 10,800 and 1,536
-# markers in run closure). Each strap meets its pad on its own layer and its ring
-# outside the pad, so no array inside a pad is needed.
+# Keep TopVia2 out of the supply pads and their bond pads
+# The connection also puts arrays where the bond pad's TopMetal1 and TopMetal2 meet,
+# where the kit's rules bar TopVia2 (Pad.kR, Pad.gR: 10,800 and 1,536 markers in runs
+# closure and closure-2, all over the bond pads of the north VDD pads). Each strap
+# meets its pad on its own layer and its ring outside the pad, so no array inside a
+# pad or a bond pad is needed.
+foreach inst [$block getInsts] {
+  if {![string match bondpad_* [[$inst getMaster] getName]]} continue
+  set box [$inst getBBox]
+  lappend pad_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
 set pad_vias 0
 foreach net_name {VDD VSS} {
   foreach swire [[$block findNet $net_name] getSWires] {
@@ -196,7 +202,7 @@ foreach net_name {VDD VSS} {
     }
   }
 }
-puts "removed $pad_vias TopVia2 arrays inside the north and south supply pads"
+puts "removed $pad_vias TopVia2 arrays inside the north and south supply pads and the bond pads"
 
 # Check that every VSS strap has its array to the ring
 foreach strap $straps {
