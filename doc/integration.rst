@@ -75,11 +75,11 @@ database disagree.
    number,side,x_um,y_um,instance,cell,signal,direction,drive_ma,domain,function,feed_point,current_ma
    1,west,105.0,432.0,pad_scan_out_13,sg13g2_IOPadOut4mA,scan_out[13],out,4,I/O,scan chain 13 output on clk_sample,no,
    2,west,105.0,584.0,pad_scan_in_13,sg13g2_IOPadIn,scan_in[13],in,,I/O,scan chain 13 input on clk_sample,no,
-   3,west,105.0,736.0,pad_vdd_0,sg13g2_IOPadVdd,VDD,supply,,core,core supply 1.2 V,yes,1.78
+   3,west,105.0,736.0,pad_vdd_0,sg13g2_IOPadVdd,VDD,supply,,core,core supply 1.2 V,yes,1.84
    4,west,105.0,888.0,pad_iovss_0,sg13g2_IOPadIOVss,IOVSS,ground,,I/O,I/O ground,yes,
    5,west,105.0,1040.0,pad_test_mode,sg13g2_IOPadIn,test_mode,in,,I/O,scan test mode (0 in operation),no,
    6,west,105.0,1192.0,pad_scan_en,sg13g2_IOPadIn,scan_en,in,,I/O,scan shift enable (0 in operation),no,
-   7,west,105.0,1344.0,pad_vss_0,sg13g2_IOPadVss,VSS,ground,,core,core ground,yes,4.63
+   7,west,105.0,1344.0,pad_vss_0,sg13g2_IOPadVss,VSS,ground,,core,core ground,yes,4.24
    8,west,105.0,1496.0,pad_rst_n,sg13g2_IOPadIn,rst_n,in,,I/O,chip reset active low,no,
    9,west,105.0,1648.0,pad_fe_q_1,sg13g2_IOPadIn,fe_q[1],in,,I/O,front-end Q sign,no,
    10,west,105.0,1800.0,pad_fe_q_0,sg13g2_IOPadIn,fe_q[0],in,,I/O,front-end Q magnitude,no,
@@ -87,54 +87,54 @@ database disagree.
    12,west,105.0,2104.0,pad_clk_sample,sg13g2_IOPadIn,clk_sample,in,,I/O,sample clock 2.048 MHz from the front end,no,
    13,west,105.0,2256.0,pad_fe_i_0,sg13g2_IOPadIn,fe_i[0],in,,I/O,front-end I magnitude,no,
    14,west,105.0,2408.0,pad_fe_i_1,sg13g2_IOPadIn,fe_i[1],in,,I/O,front-end I sign,no,
-   15,west,105.0,2560.0,pad_vdd_1,sg13g2_IOPadVdd,VDD,supply,,core,core supply 1.2 V,yes,0.46
+   15,west,105.0,2560.0,pad_vdd_1,sg13g2_IOPadVdd,VDD,supply,,core,core supply 1.2 V,yes,0.56
    16,west,105.0,2712.0,pad_iovdd_0,sg13g2_IOPadIOVdd,IOVDD,supply,,I/O,I/O supply 3.3 V,yes,
    17,north,432.0,3045.0,pad_scan_in_2,sg13g2_IOPadIn,scan_in[2],in,,I/O,scan chain 2 input on clk_core,no,
    18,north,584.0,3045.0,pad_scan_out_2,sg13g2_IOPadOut4mA,scan_out[2],out,4,I/O,scan chain 2 output on clk_core,no,
-   19,north,736.0,3045.0,pad_vdd_2,sg13g2_IOPadVdd,VDD,supply,,core,core supply 1.2 V,yes,3.60
+   19,north,736.0,3045.0,pad_vdd_2,sg13g2_IOPadVdd,VDD,supply,,core,core supply 1.2 V,yes,3.37
    20,north,888.0,3045.0,pad_scan_in_3,sg13g2_IOPadIn,scan_in[3],in,,I/O,scan chain 3 input on clk_core,no,
    21,north,1040.0,3045.0,pad_iovss_1,sg13g2_IOPadIOVss,IOVSS,ground,,I/O,I/O ground,yes,
    22,north,1192.0,3045.0,pad_scan_out_3,sg13g2_IOPadOut4mA,scan_out[3],out,4,I/O,scan chain 3 output on clk_core,no,
    23,north,1344.0,3045.0,pad_scan_in_4,sg13g2_IOPadIn,scan_in[4],in,,I/O,scan chain 4 input on clk_core,no,
-   24,north,1496.0,3045.0,pad_vss_1,sg13g2_IOPadVss,VSS,ground,,core,core ground,yes,2.38
+   24,north,1496.0,3045.0,pad_vss_1,sg13g2_IOPadVss,VSS,ground,,core,core ground,yes,2.83
    25,north,1648.0,3045.0,pad_scan_out_4,sg13g2_IOPadOut4mA,scan_out[4],out,4,I/O,scan chain 4 output on clk_core,no,
    26,north,1800.0,3045.0,pad_scan_in_5,sg13g2_IOPadIn,scan_in[5],in,,I/O,scan chain 5 input on clk_core,no,
    27,north,1952.0,3045.0,pad_scan_out_5,sg13g2_IOPadOut4mA,scan_out[5],out,4,I/O,scan chain 5 output on clk_core,no,
    28,north,2104.0,3045.0,pad_iovdd_1,sg13g2_IOPadIOVdd,IOVDD,supply,,I/O,I/O supply 3.3 V,yes,
    29,north,2256.0,3045.0,pad_scan_in_6,sg13g2_IOPadIn,scan_in[6],in,,I/O,scan chain 6 input on clk_core,no,
-   30,north,2408.0,3045.0,pad_vdd_3,sg13g2_IOPadVdd,VDD,supply,,core,core supply 1.2 V,yes,3.76
+   30,north,2408.0,3045.0,pad_vdd_3,sg13g2_IOPadVdd,VDD,supply,,core,core supply 1.2 V,yes,3.47
    31,north,2560.0,3045.0,pad_scan_out_6,sg13g2_IOPadOut4mA,scan_out[6],out,4,I/O,scan chain 6 output on clk_core,no,
    32,north,2712.0,3045.0,pad_scan_in_7,sg13g2_IOPadIn,scan_in[7],in,,I/O,scan chain 7 input on clk_core,no,
    33,east,3045.0,2712.0,pad_scan_out_14,sg13g2_IOPadOut4mA,scan_out[14],out,4,I/O,scan chain 14 output on spi_sclk,no,
    34,east,3045.0,2560.0,pad_scan_in_14,sg13g2_IOPadIn,scan_in[14],in,,I/O,scan chain 14 input on spi_sclk,no,
-   35,east,3045.0,2408.0,pad_vss_3,sg13g2_IOPadVss,VSS,ground,,core,core ground,yes,2.42
+   35,east,3045.0,2408.0,pad_vss_3,sg13g2_IOPadVss,VSS,ground,,core,core ground,yes,2.16
    36,east,3045.0,2256.0,pad_iovss_2,sg13g2_IOPadIOVss,IOVSS,ground,,I/O,I/O ground,yes,
    37,east,3045.0,2104.0,pad_spi_cs_n,sg13g2_IOPadIn,spi_cs_n,in,,I/O,SPI chip select active low,no,
    38,east,3045.0,1952.0,pad_spi_mosi,sg13g2_IOPadIn,spi_mosi,in,,I/O,SPI data in,no,
    39,east,3045.0,1800.0,pad_spi_sclk,sg13g2_IOPadIn,spi_sclk,in,,I/O,SPI clock up to 25 MHz,no,
    40,east,3045.0,1648.0,pad_spi_miso,sg13g2_IOPadTriOut16mA,spi_miso,tristate,16,I/O,SPI data out,no,
    41,east,3045.0,1496.0,pad_irq,sg13g2_IOPadOut4mA,irq,out,4,I/O,interrupt active high,no,
-   42,east,3045.0,1344.0,pad_vdd_4,sg13g2_IOPadVdd,VDD,supply,,core,core supply 1.2 V,yes,1.70
+   42,east,3045.0,1344.0,pad_vdd_4,sg13g2_IOPadVdd,VDD,supply,,core,core supply 1.2 V,yes,1.76
    43,east,3045.0,1192.0,pad_scan_out_1,sg13g2_IOPadOut4mA,scan_out[1],out,4,I/O,scan chain 1 output on clk_core,no,
    44,east,3045.0,1040.0,pad_scan_in_1,sg13g2_IOPadIn,scan_in[1],in,,I/O,scan chain 1 input on clk_core,no,
    45,east,3045.0,888.0,pad_iovdd_2,sg13g2_IOPadIOVdd,IOVDD,supply,,I/O,I/O supply 3.3 V,yes,
-   46,east,3045.0,736.0,pad_vss_2,sg13g2_IOPadVss,VSS,ground,,core,core ground,yes,5.11
+   46,east,3045.0,736.0,pad_vss_2,sg13g2_IOPadVss,VSS,ground,,core,core ground,yes,4.47
    47,east,3045.0,584.0,pad_scan_out_0,sg13g2_IOPadOut4mA,scan_out[0],out,4,I/O,scan chain 0 output on clk_core,no,
    48,east,3045.0,432.0,pad_scan_in_0,sg13g2_IOPadIn,scan_in[0],in,,I/O,scan chain 0 input on clk_core,no,
    49,south,2712.0,105.0,pad_scan_out_12,sg13g2_IOPadOut4mA,scan_out[12],out,4,I/O,scan chain 12 output on clk_core,no,
    50,south,2560.0,105.0,pad_scan_in_12,sg13g2_IOPadIn,scan_in[12],in,,I/O,scan chain 12 input on clk_core,no,
-   51,south,2408.0,105.0,pad_vss_5,sg13g2_IOPadVss,VSS,ground,,core,core ground,yes,2.90
+   51,south,2408.0,105.0,pad_vss_5,sg13g2_IOPadVss,VSS,ground,,core,core ground,yes,3.71
    52,south,2256.0,105.0,pad_scan_out_11,sg13g2_IOPadOut4mA,scan_out[11],out,4,I/O,scan chain 11 output on clk_core,no,
    53,south,2104.0,105.0,pad_scan_in_11,sg13g2_IOPadIn,scan_in[11],in,,I/O,scan chain 11 input on clk_core,no,
    54,south,1952.0,105.0,pad_iovss_3,sg13g2_IOPadIOVss,IOVSS,ground,,I/O,I/O ground,yes,
    55,south,1800.0,105.0,pad_scan_out_10,sg13g2_IOPadOut4mA,scan_out[10],out,4,I/O,scan chain 10 output on clk_core,no,
    56,south,1648.0,105.0,pad_scan_in_10,sg13g2_IOPadIn,scan_in[10],in,,I/O,scan chain 10 input on clk_core,no,
-   57,south,1496.0,105.0,pad_vdd_5,sg13g2_IOPadVdd,VDD,supply,,core,core supply 1.2 V,yes,10.83
+   57,south,1496.0,105.0,pad_vdd_5,sg13g2_IOPadVdd,VDD,supply,,core,core supply 1.2 V,yes,10.39
    58,south,1344.0,105.0,pad_scan_out_9,sg13g2_IOPadOut4mA,scan_out[9],out,4,I/O,scan chain 9 output on clk_core,no,
    59,south,1192.0,105.0,pad_scan_in_9,sg13g2_IOPadIn,scan_in[9],in,,I/O,scan chain 9 input on clk_core,no,
    60,south,1040.0,105.0,pad_iovdd_3,sg13g2_IOPadIOVdd,IOVDD,supply,,I/O,I/O supply 3.3 V,yes,
    61,south,888.0,105.0,pad_scan_out_8,sg13g2_IOPadOut4mA,scan_out[8],out,4,I/O,scan chain 8 output on clk_core,no,
-   62,south,736.0,105.0,pad_vss_4,sg13g2_IOPadVss,VSS,ground,,core,core ground,yes,4.08
+   62,south,736.0,105.0,pad_vss_4,sg13g2_IOPadVss,VSS,ground,,core,core ground,yes,4.68
    63,south,584.0,105.0,pad_scan_in_8,sg13g2_IOPadIn,scan_in[8],in,,I/O,scan chain 8 input on clk_core,no,
    64,south,432.0,105.0,pad_scan_out_7,sg13g2_IOPadOut4mA,scan_out[7],out,4,I/O,scan chain 7 output on clk_core,no,
 
@@ -148,19 +148,19 @@ The core supply VDD is 1.2 V, timed from 1.08 V (slow corner, 125 C) to
 supply pad. The core grid's IR drop and current density were judged with all
 twelve core pads feeding it.
 
-The core drew 24.53 mW in the combine pass, the peak workload, at the slow
-corner (sign-off power, run ``final``), which is 22.7 mA in each of VDD and
+The core drew 24.28 mW in the combine pass, the peak workload, at the slow
+corner (sign-off power, run ``closure-2``), which is 22.5 mA in each of VDD and
 VSS. The grid is sized for 1.25 times that load (design specification, Power
 grid). The table gives the current of each core supply pad in the combine
 pass. The sign-off IR run reports the current of every grid resistor but not
 of each feed point, so these currents are derived: each is the sum over the
-grid resistors that leave the pad's feed point on its layer. The derived
-currents account for 22.13 mA of VDD (97.6%) and 21.52 mA of VSS (94.9%). The
+grid resistors that leave the pad's feed points on their layer, and a north or
+south pad has one feed point on each piece of its split strap. The derived
+currents account for 21.38 mA of VDD (95.0%) and 22.09 mA of VSS (98.2%). The
 rest reaches the pads through the rails of the pad ring, which the current
-files do not tie to one pad. These figures are from run ``final`` and will
-change with the final run's power.
+files do not tie to one pad.
 
-.. list-table:: Core supply pad currents in the combine pass, derived, run ``final``
+.. list-table:: Core supply pad currents in the combine pass, derived, run ``closure-2``
    :header-rows: 1
 
    * - Pad
@@ -169,52 +169,52 @@ change with the final run's power.
      - At 1.25 times (mA)
    * - ``pad_vdd_0``
      - west
-     - 1.78
-     - 2.23
-   * - ``pad_vdd_1``
-     - west
-     - 0.46
-     - 0.58
-   * - ``pad_vdd_2``
-     - north
-     - 3.60
-     - 4.50
-   * - ``pad_vdd_3``
-     - north
-     - 3.76
-     - 4.70
-   * - ``pad_vdd_4``
-     - east
-     - 1.70
-     - 2.13
-   * - ``pad_vdd_5``
-     - south
-     - 10.83
-     - 13.54
+     - 1.84
+     - 2.30
    * - ``pad_vss_0``
      - west
-     - 4.63
-     - 5.79
+     - 4.24
+     - 5.30
+   * - ``pad_vdd_1``
+     - west
+     - 0.56
+     - 0.70
+   * - ``pad_vdd_2``
+     - north
+     - 3.37
+     - 4.21
    * - ``pad_vss_1``
      - north
-     - 2.38
-     - 2.98
-   * - ``pad_vss_2``
-     - east
-     - 5.11
-     - 6.39
+     - 2.83
+     - 3.54
+   * - ``pad_vdd_3``
+     - north
+     - 3.47
+     - 4.34
    * - ``pad_vss_3``
      - east
-     - 2.42
-     - 3.03
-   * - ``pad_vss_4``
-     - south
-     - 4.08
-     - 5.10
+     - 2.16
+     - 2.70
+   * - ``pad_vdd_4``
+     - east
+     - 1.76
+     - 2.20
+   * - ``pad_vss_2``
+     - east
+     - 4.47
+     - 5.59
    * - ``pad_vss_5``
      - south
-     - 2.90
-     - 3.63
+     - 3.71
+     - 4.64
+   * - ``pad_vdd_5``
+     - south
+     - 10.39
+     - 12.99
+   * - ``pad_vss_4``
+     - south
+     - 4.68
+     - 5.85
 
 ``pad_vdd_5`` carries almost half of VDD. It stands at the south end of the
 central column, where the logic draws its current, and has its own strap into
@@ -223,10 +223,10 @@ VDD pads have no strap of their own and reach the ring through the pad ring's
 rails. The I/O supply current was not analysed, because sign-off leaves the
 pads' own current out.
 
-The static drop at the combine pass was 3.29 mV (0.30%) on VDD and 2.20 mV
-(0.20%) on VSS, and at 1.25 times the load the worst grid element carried
-22.8% of the technology LEF's DC current limit, against 60% allowed (sign-off
-IR and ``check-em``, run ``final``).
+The static drop at the combine pass was 3.11 mV (0.29%) on VDD and 2.28 mV
+(0.21%) on VSS, and at 1.25 times the load the worst grid element carried
+22.8% of the technology LEF's DC current limit, a Metal1 rail, against 60%
+allowed (sign-off IR and ``check-em``, run ``closure-2``).
 
 Power-up and reset
 ------------------
@@ -526,51 +526,51 @@ Open items
 ----------
 
 The die is not signed off. The pad list, the supply currents and the hand-off
-views above come from run ``final``. Run ``closure``, with the new clock tree
-and the incremental ECO, is the latest layout. Release the die only from a run
-that sign-off passes, and take every figure of this document from that run.
+views above come from run ``final``. Run ``closure-2``, rebuilt from a clean
+checkout with the new clock tree and the two-pass ECO, is the latest layout.
+Release the die only from a run that sign-off passes, and take every figure of
+this document from that run.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Run ``final``
-     - Run ``closure``
+     - Run ``closure-2``
      - Source
    * - Sign-off verdict
      - SIGNOFF OPEN, six checks open
-     - sign-off in three parts, slack, electrical, clocks, routing and
-       parasitics failing
+     - SIGNOFF FAIL: slack, clocks, routing and DRC fail, electrical open
      - sign-off
    * - Setup slack, slow corner, ``func``
      - -3.879 ns
-     - -3.356 ns
+     - -0.327 ns (65 endpoints)
      - sign-off ``slack``
    * - Hold slack, slow and fast corners
      - -0.313 ns, -0.178 ns
-     - -0.756 ns, -0.487 ns
+     - +0.199 ns, +0.054 ns
      - sign-off ``slack``
    * - Combine-pass power, slow corner
      - 24.53 mW
-     - 23.98 mW
+     - 24.28 mW
      - sign-off ``power``
    * - IR drop, VDD
      - 0.30%
      - 0.29%
      - sign-off ``ir``
-   * - Clock insertion delay
+   * - Clock insertion delay, skew
      - 3.706 ns
-     - 3.648 ns
+     - 3.421 ns, skew 1.225 ns
      - ``check-clock``
    * - Idle standard-cell power
      - 11.0% of the combine pass
-     - 8.1%
+     - 9.2%
      - ``check-idle-power``
    * - Routing
      - minimum-area markers from the ECO
-     - four clk_core trunk nets open after the ECO
+     - two Metal2 shorts at the clk_core pad
      - sign-off ``routing``
    * - DRC
      - fill density and strap slits
-     - not run on the ECO layout
+     - TopVia2 over the bond pads of the north VDD pads (Pad.kR, Pad.gR)
      - sign-off ``drc``

@@ -45,3 +45,9 @@ cts2g,clock tree,0.147,0.0,0.088,,,
 cts2h,clock tree,0.062,0.0,0.077,,,
 eco2-pass1,eco,-0.396,-0.7,-0.063,0,0,
 eco2-pass2,eco,0.142,0.0,0.071,0,0,
+closure-2,clock tree,0.062,0.0,0.077,,,
+closure-2,global route,,,,0,,
+closure-2,detailed route,-1.583,-5.8,-0.164,,0,
+closure-2,eco pass 1,-0.257,-0.3,-0.041,0,0,
+closure-2,eco pass 2,0.149,0.0,0.073,0,0,
+closure-2,sign-off,-0.327,-6.3,0.054,,12336,840597

@@ -1,22 +1,52 @@
 name,figure,value
+acq_chip,bench_bist_bank0_end_ns,1.53048e+06
+acq_chip,bench_bist_bank0_start_ns,1.43449e+06
+acq_chip,bench_bist_bank1_end_ns,1.62723e+06
+acq_chip,bench_bist_bank1_start_ns,1.53124e+06
+acq_chip,bench_bist_bank2_end_ns,1.72398e+06
+acq_chip,bench_bist_bank2_start_ns,1.62799e+06
+acq_chip,bench_bist_bank3_end_ns,1.82073e+06
+acq_chip,bench_bist_bank3_start_ns,1.72474e+06
+acq_chip,bench_bist_bank4_end_ns,1.91748e+06
+acq_chip,bench_bist_bank4_start_ns,1.82149e+06
+acq_chip,bench_bist_bank5_end_ns,2.01423e+06
+acq_chip,bench_bist_bank5_start_ns,1.91824e+06
+acq_chip,bench_bist_bank6_end_ns,2.11098e+06
+acq_chip,bench_bist_bank6_start_ns,2.01499e+06
+acq_chip,bench_bist_bank7_end_ns,2.20773e+06
+acq_chip,bench_bist_bank7_start_ns,2.11174e+06
+acq_chip,bench_bist_buf0_end_ns,1.19162e+06
+acq_chip,bench_bist_buf0_start_ns,1.09563e+06
+acq_chip,bench_bist_buf1_end_ns,1.28837e+06
+acq_chip,bench_bist_buf1_start_ns,1.19238e+06
+acq_chip,bench_bist_code_end_ns,1.43373e+06
+acq_chip,bench_bist_code_start_ns,1.38604e+06
+acq_chip,bench_bist_work0_end_ns,1.33682e+06
+acq_chip,bench_bist_work0_start_ns,1.28913e+06
+acq_chip,bench_bist_work1_end_ns,1.38528e+06
+acq_chip,bench_bist_work1_start_ns,1.33758e+06
 acq_chip,bench_combine_end_ns,2.12771e+07
 acq_chip,bench_combine_start_ns,1.97365e+07
 acq_chip,bench_doppler_outputs,8
 acq_chip,bench_idle_end_ns,2.13446e+07
 acq_chip,bench_idle_start_ns,2.13246e+07
+acq_chip,bench_pass_b_end_ns,1.64715e+07
+acq_chip,bench_pass_b_start_ns,1.63866e+07
+acq_chip,bench_pass_d_end_ns,1.65883e+07
+acq_chip,bench_pass_d_start_ns,1.64936e+07
 acq_chip,bench_period_cycles,23736
 acq_chip,bench_search_cycles,556072
-acq_chip,cell_area_um2,825539
+acq_chip,cell_area_um2,840597
 acq_chip,core_area_um2,5.16112e+06
 acq_chip,die_area_um2,9.9225e+06
-acq_chip,excepted_endpoints,4205
+acq_chip,excepted_endpoints,4201
 acq_chip,exceptions,21
-acq_chip,hold_slack_ns,-0.312633
+acq_chip,hold_slack_ns,0.054265
 acq_chip,max_delays_ns,49.433
 acq_chip,period_ns,9.433
-acq_chip,power_mw,24.5266
+acq_chip,power_mw,24.276
 acq_chip,search_cycles_over_target,-23928
-acq_chip,setup_slack_ns,-3.87861
+acq_chip,setup_slack_ns,-0.327248
 acq_chip,synth_cells,84464
-acq_chip,timed_endpoints,42196
-acq_chip,wire_length_um,4.2769e+06
+acq_chip,timed_endpoints,42194
+acq_chip,wire_length_um,4.17566e+06

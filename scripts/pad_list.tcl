@@ -207,7 +207,7 @@ if {$ir_run ne ""} {
       fail "the $net sources carry [format %.2f [expr {$found * 1e3}]] mA against the net's [format %.2f [expr {$total * 1e3}]] mA"
     }
 
-    # Give each source to the nearest pad of its net
+    # Give each source to the nearest pad of its net, and add up a pad's sources
     set cell [expr {$net eq "VDD" ? "sg13g2_IOPadVdd" : "sg13g2_IOPadVss"}]
     foreach box $boxes amperes $sums {
       lassign $box layer xmin ymin xmax ymax
@@ -221,10 +221,9 @@ if {$ir_run ne ""} {
           set best_distance $distance
         }
       }
-      if {[dict exists $currents $best]} {
-        fail "two $net sources lie nearest $best"
-      }
-      dict set currents $best [expr {$amperes * 1e3}]
+      # The north and south pads feed split straps, one source on each piece
+      if {![dict exists $currents $best]} { dict set currents $best 0.0 }
+      dict set currents $best [expr {[dict get $currents $best] + $amperes * 1e3}]
     }
   }
 }
