@@ -95,6 +95,10 @@ if {$kind eq "flat"} {
     if {[regexp {^pad_\w+/pad$} $name]} continue
     set pin [lindex [get_pins -quiet $name] 0]
     if {$pin ne "" && [$pin net] eq "NULL"} continue
+
+    # Skip a driver whose net has no load, which the extraction leaves out
+    if {$pin ne "" && [llength [get_pins -quiet -of_objects [$pin net] -filter "direction==input"]] == 0
+        && [llength [get_ports -quiet -of_objects [$pin net]]] == 0} continue
     lappend unexplained $name
   }
   if {![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
