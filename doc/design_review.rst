@@ -144,7 +144,11 @@ run that covers it. Bench runs are named by their plusargs.
        combine pass, so the correlation period is the peak load.
      - ``power-windows`` on run final: worst drop 0.38% per rail and worst
        element 30.5% of the LEF limit (a TopMetal2 VDD pad strap in pass B),
-       both at 1.25 times the power (record power_windows in runs/).
+       both at 1.25 times the power (record power_windows in runs/). On run
+       closure-2, with the pad straps split: passes B and D draw 32.5 and
+       32.4 mW against 24.4 mW in the combine pass, worst drop 0.40% (VDD,
+       pass B) and worst element 25.6% of the limit (a Metal1 VDD rail in
+       pass B), in 17 windows (record closure-2 in runs/).
    * - 15
      - Capture, search and BIST can overlap on the same memories. A search
        started 1 ms into a capture reads periods that are not yet written and

@@ -175,3 +175,26 @@ check-clock skew: BANK0's read path needs its SRAM clock early, and the ECO took
 seven delay cells out of its branch, so BANK0's clock pins arrive at 2.196 ns
 against 3.421 ns for the latest register. check-clock counts the SRAM clock
 pins, so this useful skew counts as skew.
+
+Hand-off views
+--------------
+
+``make handoff`` built the 14 views from this run's final
+database and sign-off folder in 3.5 minutes, and ``make handoff-check`` loaded
+each of them in 1.7 minutes (with the check of commit 487e63b, see below)::
+
+   handoff_load: gds build/handoff/acq_chip.gds, 338 cells, 57 layers, top cells ['acq_chip']
+   handoff_load: gds seal ring cell True, 24 EdgeSeal shapes, 64 bond pads
+   handoff_load: lef build/handoff/acq_chip.lef, macro acq_chip, outline 0.00 0.00 3150.00 3150.00 um
+   handoff-check: acq_chip.v elaborated in Icarus with 54579 cell instances, 68 'sorry' notes on the kit's specify blocks
+   handoff_load: func_slow_1p08V_125C worst setup slack -0.327 ns, worst hold slack 0.199 ns
+   handoff-check: PASS, record in build/handoff/check/handoff_check.txt
+
+The first check failed on one driver without parasitics, a leaf buffer of the
+capture clock whose registers the clock step had all moved to other leaves, so
+that its net has no load and the extraction leaves it out. The check now skips
+nets without a load. That buffer is dead logic that the clock step should
+remove; it is not yet.
+
+``signoff run --release`` did not run: the release bars allow nothing open, and
+the whole run ended SIGNOFF FAIL. Release 1.0 waits for a run that passes.
