@@ -13,7 +13,11 @@ each part. The ECO's first pass ran on commit 2433a44. Its second pass, the
 trunk widening, the open-net check and the views ran on commit 20f99ec, which
 adds the strong drivers for long routed nets (runs/eco.rst); the first pass is
 the same on both commits. Sign-off and the project checks ran on commit
-32479c0, which changes only signoff/pending.
+32479c0, which changes only signoff/pending. ``make signoff`` ended at 03:37
+UTC with exit status 2, from sign-off's FAIL and the failing project checks
+check-trunk and check-clock; from 00:33 it took 3 hours 4 minutes, of which the
+ECO took 50 minutes, sign-off 55 and the project checks 53 (the netlist BIST
+simulation 11 of them).
 
 Stages
 ------
@@ -86,6 +90,57 @@ The lock check read N/A because the clean clone stood in /tmp, where no lock
 folder lies beside it; the working checkout's lock check passes. The record
 check wrote its 51 figures to runs/signoff.csv, which is committed with this
 record.
+
+Project checks
+--------------
+
+``make -f signoff/scripts.mk project-checks`` on the same database and
+sign-off folder::
+
+   check_em: PASS, every strap, ring, via array and pad connection of VDD VSS below 60.0% of the LEF limit at 1.25 times the run's power
+   check_trunk: FAIL, 2 of 780 trunk segments under twice the minimum width, 0 nets unrouted
+   check_clock: FAIL, insertion 3.421 ns, skew 1.225 ns
+   idle_power: PASS, idle standard-cell power is 9.2% of the combine pass
+   power_windows: PASS, 17 windows below 2.0% drop and 60% of the LEF current limit at 1.25 times their power, in 1401 s
+   check_utilization: PASS, utilization 53.12% on a square core of 2271.84 um
+   check_top_layer: PASS, no signal wire or via above Metal5 in 55063 nets, 44 ports pinned on their bond pads
+   scan_shift_sim: PASS, 15 chains shift on their own clocks
+   reset_xcheck: PASS, irq, spi_miso, its enable and scan_out stay known after reset
+   bist_netlist: PASS, BIST_PASS set and BIST_RESULT clear for all 13 macros on the netlist
+
+The power windows, at 1.25 times each window's power:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Window
+     - Power (mW)
+     - VDD drop (%)
+     - VSS drop (%)
+   * - pass B
+     - 32.53
+     - 0.398
+     - 0.354
+   * - pass D
+     - 32.42
+     - 0.397
+     - 0.353
+   * - combine
+     - 24.44
+     - 0.361
+     - 0.264
+   * - idle
+     - 2.31
+     - 0.081
+     - 0.073
+   * - BIST, worst of 13 (BANK1)
+     - 20.43
+     - 0.284
+     - 0.225
+
+The worst element over all windows carries 25.6% of the LEF's DC limit, a
+Metal1 VDD rail at the west core edge in pass B; TopMetal2 peaks at 16.3% and
+every via class under 9%.
 
 Before and after
 ----------------

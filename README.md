@@ -4,83 +4,96 @@ Ilmenau-ACQ is a snapshot GNSS acquisition chip in IHP SG13G2. A host wakes it
 over SPI, it captures 16 ms of 2-bit I/Q samples from the RF front end, searches
 one GPS L1 C/A or BeiDou B1I satellite at one coarse Doppler bin, and reports
 code phase, Doppler sub-bin and data-bit alignment in an eight-entry peak list.
-The core runs at 106 MHz, holds 40,295 logic cells (run closure's netlist) and
+The core runs at 106 MHz, holds 40,295 logic cells (run closure-2's netlist) and
 13 SRAM macros, and is implemented flat in a 64-pad ring. Its headline target
 is supply electromigration, derated for 125 C and 15 years.
 
-![Cells by unit and the clk_core trunk, run closure](runs/closure_units.png)
+![Cells by unit and the clk_core trunk, run closure-2](runs/closure-2_units.png)
 
-The picture is the routed database of run closure before fill
+The picture is the routed database of run closure-2 before fill
 (`make unit-picture`). The SRAMs stand in two columns against the west and east
 core edges, their pins facing 80 um channels. The engine (FFT, correlator and
 code generator) fills the north half of the central column and the combiner the
 south half, with the control logic and the BIST between them. The capture unit
 lies along the west edge of the column's north half, towards the front-end pads
 and the burst buffers. The clk_core trunk (red) runs from its pad on the west
-side to the clock gates at the centre and along the channels.
+side, through a buffer at the core edge, to the clock gates at the centre and
+along the channels.
 The filled GDS of run final is in runs/final_layout.png.
 
 ## Status
 
-The design is not signed off. Run closure (records runs/closure.rst,
-runs/clock-tree.rst, runs/route-repair.rst, runs/fill-slits.rst) rebuilt the
-clock tree below the clock gates, repaired on extracted wires in an
-incremental ECO, split the supply-pad straps for the slit rule and filled the
-die to the kit's densities. Its sign-off ran in three parts, not as one whole
-run: the RTL checks pass, LVS passes, antennas pass on the final layout, and
-slack, electrical, clocks, routing and parasitics fail, every item listed in
-signoff/pending with its figure. The kit's DRC on the routed layout before the
-ECO passes the new fill and the split straps but finds TopVia2 cuts under the
-bond pads of the north and south VDD pads (Pad.kR), which the pad-strap step
-put there; it has not run on the ECO layout.
+The design is not signed off. The last whole run, closure-2, rebuilt every
+stage from a clean checkout with an empty build folder and ran sign-off and the
+project checks on its result (record runs/closure-2.rst). Sign-off ended
+`SIGNOFF FAIL`: 23 checks pass, among them LVS, antenna, equivalence, gate-level
+simulation, power, IR drop and the BIST; electrical is open on its pending
+row; slack, clocks, routing and DRC fail. Each open item stands in
+signoff/pending with its figure and cause:
 
-The main open item is the ECO. It repairs on the extracted wires of the routed
-database, where the nets it creates carry no parasitics, so its buffering of
-the long buses to the SRAMs looked met and came out long after the incremental
-route: setup -3.356 ns and hold -0.756 ns at the slow corner, against -0.471 ns
-and -0.268 ns on the routed layout before it (flow's extraction). Repair at
-global route, which avoids that, spent 50 minutes on slew and capacitance and
-over an hour on SRAM input hold with global-route parasitics in the
-clean-checkout run, which did not reach detailed routing in the time
-available.
+- Setup misses by 0.327 ns at the slow corner on 65 endpoints of the FFT's input
+  registers. The ECO read its own extraction at the nominal RC, where sign-off
+  reads the slow corner at maximum RC (capacitance x1.12), so it saw +0.149 ns.
+  The flow now reads its extraction the same way (commit ffb8f33), and its
+  report of the same layout then gives -0.327 ns, but no ECO has run with it.
+  Hold passes at every corner (+0.054 ns at the fast corner).
+- SRAM input slews in the channels where two SRAMs face each other (84 pins
+  over at the slow corner), where the router takes long detours.
+- Clocks: one register clock pin at 524 ps against 150 ps (typical corner), and
+  port skew 0.558 ns against 0.5 ns at CODE's `bist_enable` register.
+- Routing: two Metal2 shorts between the clk_core pad net and the pad's own
+  metal, where the ECO's router drew the pin access at the trunk rule's width.
+- DRC: TopVia2 arrays over the bond pads of the north VDD pads (Pad.kR). The
+  pad-strap step now keeps them out of every bond pad (commit fef22b5), not yet
+  through a full run.
 
-The ECO also left four clk_core trunk nets open, with minimum-area markers and
-two shorts at the clk_core pad, where the routed layout before it passed every
-routing rule (runs/closure.rst).
+The project checks on that run: check-em, check-idle-power (9.2%), check-top-layer
+check-utilization (53.12%) and the rest listed under Targets pass; check-clock fails on skew (1.225 ns,
+from the SRAM clock advance that the read paths of BANK0 need) and check-trunk on
+2 of 780 trunk segments.
 
 IR drop and supply electromigration, the headline, meet their limits with wide
-margins: sign-off's IR check passes on run closure (VDD 0.29%, 3.12 mV, in the
-combine pass), and every power window of run final's layout stays under 0.38%
-of drop and 30.5% of the LEF current limit at 1.25 times its power
-(runs/power_windows.rst). Idle power measures 8.1% of the combine pass on run
-closure.
+margins: sign-off's IR check passes on run closure-2 (VDD 0.29%, 3.11 mV, in the
+combine pass) and check-em finds every strap, ring, via array and pad
+connection below 60% of the LEF limit at 1.25 times the run's power.
 
 The RTL is frozen at commit 9d4b003 (`git log -1 -- rtl`): a later RTL change
 needs a reason from a report, a review or a failing test, given in its commit.
 The outline is fixed at the same point: a core of 2271.84 x 2271.78 um
 (5,161,121 um2) in a die of 3150 x 3150 um (9,922,500 um2), set from 52%
 utilization of the area that the SRAMs and their 30 um halos leave
-(doc/plan.rst, Core size). Run closure fills 52.57% of it.
+(doc/plan.rst, Core size).
+
+## Release 1.0
+
+Release 1.0 is not made. Its run would be run closure-2, whose sign-off ended
+`SIGNOFF FAIL`, so `signoff run signoff/acq_chip.toml --release`, whose bars
+allow nothing open, was not run on it. The hand-off views of that run were
+built and loaded (`make handoff`, `make handoff-check`, both passing; record
+runs/closure-2.rst), and the pad list and the supply currents in
+doc/integration.rst come from it. Each open item, with its figure and cause, is
+listed under Status and in signoff/pending.
 
 ## Targets
 
-Figures are from run closure (RTL 9d4b003, flow of commit 22b7d48 to the clock
-tree, ECO of commit ce0d9c8), unless the row names another run. Slow corner is
-1.08 V, 125 C.
+Figures are from run closure-2 (clean checkout; flow of commit b9e782d to the
+finish stage, ECO of commits 2433a44 and 20f99ec, sign-off and project checks
+on commit 32479c0), unless the row names another run. Slow corner is 1.08 V,
+125 C.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, `func` and `bist`, slow corner with OCV | 106 MHz, setup and hold slack >= 0 | setup -3.356 ns (correlator bank bus to the SRAM data inputs, 98 endpoints); hold -0.756 ns slow, -0.487 ns fast | sign-off `slack` |
+| Core clock, `func` and `bist`, slow corner with OCV | 106 MHz, setup and hold slack >= 0 | setup -0.327 ns (65 endpoints, correlator to the FFT's work1_din); hold +0.199 ns slow, +0.054 ns fast | sign-off `slack` |
 | Period | at most 26,000 cycles | 23,736 | bench `test=workload` |
 | Search, one satellite at one bin | at most 580,000 cycles at 8 outputs | 556,072 | bench `test=workload` |
-| Static IR drop per rail at 1.25 x the power of each window | under 2% | VDD 0.29% in the combine pass (sign-off `ir`); worst window 0.38% (VDD, pass B), run final (commit e3693e3) | sign-off `ir`, `power-windows` |
-| Supply current density at 1.25 x each window's current | under 60% of the LEF DC limit | worst element 30.5% (a TopMetal2 VDD pad strap in pass B), run final (commit e3693e3) | `power-windows`, `check-em` |
-| Clock trunk width | at least 2 x minimum | 101 of 622 segments at minimum width, all Metal2 pin accesses | `check-trunk` |
-| Clock insertion delay, skew | under 3.5 ns, under 0.6 ns | 3.648 ns, skew not judged (14 clock nets read no parasitics); 3.385 and 0.513 ns with estimates at the clock step | `check-clock` |
-| Idle standard-cell power | under 15% of the combine pass | 8.1% | `check-idle-power` |
-| Memory BIST | passes on every macro in final-netlist simulation | BIST_PASS with BIST_RESULT clear on all 13 macros, run final (commit e3693e3); sign-off `gatesim` passes the BIST test on run closure's netlist | `bist-netlist`, sign-off `gatesim` |
-| Utilization | 52% of the area left by macros and halos | 52.57% | `check-utilization` |
-| Signal wiring above Metal5 | none but the 44 bond pads | none | `check-top-layer` |
+| Static IR drop per rail at 1.25 x the power of each window | under 2% | VDD 0.29% in the combine pass (sign-off `ir`); worst window 0.40% (VDD, pass B) over 17 windows | sign-off `ir`, `power-windows` |
+| Supply current density at 1.25 x each window's current | under 60% of the LEF DC limit | worst element 25.6% (a Metal1 VDD rail in pass B) over 17 windows; check-em passes | `power-windows`, `check-em` |
+| Clock trunk width | at least 2 x minimum | 2 of 780 segments at minimum width (a clock-gate feed net's pin access) | `check-trunk` |
+| Clock insertion delay, skew | under 3.5 ns, under 0.6 ns | 3.421 ns; skew 1.225 ns, from BANK0's SRAM clock taken 0.7 ns early for its read path | `check-clock` |
+| Idle standard-cell power | under 15% of the combine pass | 9.2% | `check-idle-power` |
+| Memory BIST | passes on every macro in final-netlist simulation | BIST_PASS with BIST_RESULT clear on all 13 macros in the netlist simulation; sign-off `gatesim` passes the BIST test | `bist-netlist`, sign-off `gatesim` |
+| Utilization | 52% of the area left by macros and halos | 53.12% | `check-utilization` |
+| Signal wiring above Metal5 | none but the 44 bond pads | none in 55,063 nets, 44 ports pinned on their bond pads | `check-top-layer` |
 | Cells | about 31,000 (estimate) | 40,295 logic cells | sign-off `size` |
 
 ## Repository
