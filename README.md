@@ -27,8 +27,8 @@ The design is not signed off. The last whole run, closure-2, rebuilt every
 stage from a clean checkout with an empty build folder and ran sign-off and the
 project checks on its result (record runs/closure-2.rst). Sign-off ended
 `SIGNOFF FAIL`: 23 checks pass, among them LVS, antenna, equivalence, gate-level
-simulation, power, IR drop and the BIST; electrical is open on its pending
-row; slack, clocks, routing and DRC fail. Each open item stands in
+simulation with the BIST test, power and IR drop; electrical is open on its
+pending row; slack, clocks, routing and DRC fail. Each open item stands in
 signoff/pending with its figure and cause:
 
 - Setup misses by 0.327 ns at the slow corner on 65 endpoints of the FFT's input
@@ -47,10 +47,11 @@ signoff/pending with its figure and cause:
   pad-strap step now keeps them out of every bond pad (commit fef22b5), not yet
   through a full run.
 
-The project checks on that run: check-em, check-idle-power (9.2%), check-top-layer
-check-utilization (53.12%) and the rest listed under Targets pass; check-clock fails on skew (1.225 ns,
-from the SRAM clock advance that the read paths of BANK0 need) and check-trunk on
-2 of 780 trunk segments.
+The project checks on that run: check-em, check-idle-power (9.2%),
+check-top-layer, check-utilization (53.12%), power-windows, scan-shift-sim,
+reset-xcheck and bist-netlist pass. check-clock fails on skew (1.225 ns, from the
+SRAM clock advance that BANK0's read path needs) and check-trunk on 2 of 780
+trunk segments.
 
 IR drop and supply electromigration, the headline, meet their limits with wide
 margins: sign-off's IR check passes on run closure-2 (VDD 0.29%, 3.11 mV, in the
