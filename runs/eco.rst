@@ -103,10 +103,31 @@ overflow. The first pass's repair inserted 255 buffers for slew, capacitance
 and fanout, resized 69 cells and added 113 hold buffers; the second inserted
 102, resized 7 and added 95.
 
+Partial sign-off of pass 2
+--------------------------
+
+``signoff run`` with a copy of the configuration pointing at the second-pass
+database (checks slack, clocks, electrical, parasitics, routing, antenna,
+placement, structure, power and IR, 4 threads, commit 2433a44's flow) found
+what the flow's extraction had not shown::
+
+   fail setup/func/slow_1p08V_125C: -0.58716 ns (at least 0), u_core.buf_reader[0]$_DFFE_PN0P_/Q to u_core.u_buf0.macro/A_ADDR[5]; 64 of 12618 endpoints miss
+   fail slew/func/slow_1p08V_125C: 194 pins over; worst wire6530/A 8.3 ns (at most 2.507), _099985_/Y 8.275 ns (at most 2.507)
+   fail capacitance/func/slow_1p08V_125C: 223 pins over; worst u_core.u_work0.macro/A_DOUT[23] 434.3 fF (at most 64)
+   fail rules/Short/Metal2: 2 ... core_clk_core and inst:pad_clk_core at 319.960 1951.790 um
+
+The worst nets ran from the FFT's address logic into the channel between BUF0
+and BUF1 round the core's north edge, 2,245 um of wire for a 567 um span, and
+both passes' repair had left them, since it estimates a net that it buffers
+from its Steiner tree. That led to the strong drivers on long routed nets of
+commit 20f99ec. Parasitics, power, IR, placement and structure passed; clocks
+failed on the old clock tree of run closure, which these trials kept.
+
 Not checked here
 ----------------
 
-These figures come from the flow's own extraction at the slow corner only. Sign-off
-did not run on the trial databases; the clean-checkout run of the same flow
-is judged in runs/closure-2.rst. The trunk widening and the open-net check
+These figures come from the flow's own extraction at the slow corner, read at
+the nominal capacitance; sign-off reads that corner at 1.12 times (found later,
+runs/closure-2.rst). Sign-off ran on the second-pass database in part, above;
+DRC and LVS did not run on the trial databases. The trunk widening and the open-net check
 ran after each trial, but no DRC did.

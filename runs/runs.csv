@@ -51,3 +51,4 @@ closure-2,detailed route,-1.583,-5.8,-0.164,,0,
 closure-2,eco pass 1,-0.257,-0.3,-0.041,0,0,
 closure-2,eco pass 2,0.149,0.0,0.073,0,0,
 closure-2,sign-off,-0.327,-6.3,0.054,,12336,840597
+eco2-preview,sign-off partial,-0.587,,0.046,,,
