@@ -374,51 +374,172 @@ progress "[llength $trunk] trunk nets from pad_clk_core, [llength $narrow] segme
 # Reach the pad on its Metal3 pin
 # The pad's p2c pin is 0.29 um wide on Metal2 and sits in the pad's Metal2 obstruction,
 # so a wire of the rule's width there overlaps the obstruction. The pin's Metal3 shape
-# is 0.5 um wide and clear of the obstruction, so the run of Metal2 from the pin to its
-# first via is moved to Metal3 and that via is left out.
+# is 0.5 um wide and clear of the obstruction, so the Metal2 from the pin to its first
+# via is moved to Metal3 and that via is left out. The router does not always name the
+# pin on the wire, and the ECO's router wrote the access as three paths (a run from the
+# pin, a stub, and the via alone; run closure-2, which left two Metal2 shorts there), so
+# the run is found by its points: every Metal2 path that shares a point with a path
+# starting in the pin, up to its via to Metal3. A run that reaches further than 10 um
+# from the pin, or leaves Metal2 downwards, is left as it is and reported.
+proc on_points {x y points} {
+  set previous {}
+  foreach point $points {
+    lassign $point px py
+    if {$px == $x && $py == $y} { return 1 }
+    if {[llength $previous]} {
+      lassign $previous qx qy
+      if {($px == $qx && $px == $x && $y >= min($py, $qy) && $y <= max($py, $qy))
+          || ($py == $qy && $py == $y && $x >= min($px, $qx) && $x <= max($px, $qx))} { return 1 }
+    }
+    set previous $point
+  }
+  return 0
+}
+proc touches {a b} {
+  foreach point $a { if {[on_points {*}$point $b]} { return 1 } }
+  foreach point $b { if {[on_points {*}$point $a]} { return 1 } }
+  return 0
+}
 set pad_pin [[$block findInst pad_clk_core] findITerm p2c]
 set root [$pad_pin getNet]
 set lower [$tech findLayer Metal2]
 set upper [$tech findLayer Metal3]
 set items [dict get $original [$root getName]]
-set moved {}
-set dropped {}
-set result {}
-set convert 0
-set last ""
+set pin_box [$pad_pin getBBox]
+set reach [expr {10 * $dbu}]
+
+# Split the wire into its paths, each with its points on its first layer and its first via
+set groups {}
 set index -1
 foreach item $items {
   incr index
+  if {[lindex $item 0] in {path junction short}} {
+    lappend groups [dict create first $index layer [lindex $item 2] points {} via -1 via_ok 1]
+    continue
+  }
+  if {![llength $groups]} continue
+  set group [lindex $groups end]
+  if {[dict get $group via] >= 0} continue
   switch [lindex $item 0] {
-    path - junction - short {
-      set junction [lindex $item 4]
-      if {[dict exists $dropped $junction]} { lset item 4 [dict get $dropped $junction] }
-      set at_pin [expr {[lindex $item 0] eq "path" && [lindex $items [expr {$index + 2}]] eq [list iterm $pad_pin]}]
-      set convert [expr {[lindex $item 2] eq $lower && ($at_pin || [dict exists $moved $junction])}]
-      if {$convert} { lset item 2 $upper }
-    }
-    point {
-      set last [lindex $item 1]
-      if {$convert} { dict set moved $last 1 }
-    }
+    point { dict lappend group points [lrange $item 2 3] }
     via - tech_via {
       set via [lindex $item 2]
-      if {$convert} {
-        if {[$via getBottomLayer] ne $lower || [$via getTopLayer] ne $upper} {
-          error "the pad's wire leaves Metal2 through [$via getName], not to Metal3"
-        }
-        dict set dropped [lindex $item 1] $last
-        set convert 0
-        continue
+      dict set group via $index
+      dict set group via_ok [expr {[$via getBottomLayer] eq $lower && [$via getTopLayer] eq $upper}]
+    }
+  }
+  lset groups end $group
+}
+
+# Take the paths that start in the pin, then those that share a point with them
+set run {}
+set count [llength $groups]
+for {set i 0} {$i < $count} {incr i} {
+  set group [lindex $groups $i]
+  if {[dict get $group layer] ne $lower} continue
+  foreach point [dict get $group points] {
+    lassign $point x y
+    if {$x >= [$pin_box xMin] && $x <= [$pin_box xMax] && $y >= [$pin_box yMin] && $y <= [$pin_box yMax]} {
+      dict set run $i 1
+      break
+    }
+  }
+}
+set grown 1
+while {$grown} {
+  set grown 0
+  for {set i 0} {$i < $count} {incr i} {
+    set group [lindex $groups $i]
+    if {[dict exists $run $i] || [dict get $group layer] ne $lower} continue
+    dict for {j unused} $run {
+      if {[touches [dict get $group points] [dict get [lindex $groups $j] points]]} {
+        dict set run $i 1
+        set grown 1
+        break
       }
     }
   }
-  lappend result $item
 }
-if {[dict size $moved] > 0 && [dict size $dropped] != 1} {
-  error "[dict size $dropped] vias from the pad's Metal2 run to Metal3, expected one"
+set problem ""
+dict for {i unused} $run {
+  set group [lindex $groups $i]
+  if {![dict get $group via_ok]} { set problem "a path leaves the pad's Metal2 run, not to Metal3" }
+  foreach point [dict get $group points] {
+    lassign $point x y
+    if {$x < [$pin_box xMin] - $reach || $x > [$pin_box xMax] + $reach
+        || $y < [$pin_box yMin] - $reach || $y > [$pin_box yMax] + $reach} {
+      set problem [format "the pad's Metal2 run reaches (%.2f, %.2f) um" [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    }
+  }
 }
-dict set original [$root getName] $result
+
+# Move the run to Metal3 and leave its vias to Metal3 out
+# A path that is then a lone point goes, and a junction on it moves to an earlier point
+# at the same place.
+set moved {}
+if {$problem ne ""} {
+  progress "left [$root getName] at the pad on Metal2: $problem"
+} elseif {[dict size $run]} {
+  set converted {}
+  set dropped_via {}
+  dict for {i unused} $run {
+    set group [lindex $groups $i]
+    dict set converted [dict get $group first] 1
+    if {[dict get $group via] >= 0} { dict set dropped_via [dict get $group via] 1 }
+    foreach point [dict get $group points] { dict set moved $point 1 }
+  }
+  # Renumber junctions that named a dropped via
+  set renamed {}
+  set result {}
+  set last ""
+  set index -1
+  set pending {}
+  foreach item $items {
+    incr index
+    set kind [lindex $item 0]
+    if {$kind in {path junction short}} {
+      if {[llength $pending]} { lappend result {*}$pending }
+      set pending {}
+      if {$kind ne "path" && [dict exists $renamed [lindex $item 4]]} { lset item 4 [dict get $renamed [lindex $item 4]] }
+      if {[dict exists $converted $index]} { lset item 2 $upper }
+      set pending [list $item]
+      continue
+    }
+    if {[dict exists $dropped_via $index]} {
+      dict set renamed [lindex $item 1] $last
+      continue
+    }
+    if {$kind eq "point"} { set last [lindex $item 1] }
+    lappend pending $item
+  }
+  if {[llength $pending]} { lappend result {*}$pending }
+  # Take out plain paths that are only one point, where an earlier point stands at the place
+  set final {}
+  set places {}
+  set count [llength $result]
+  for {set i 0} {$i < $count} {incr i} {
+    set item [lindex $result $i]
+    set kind [lindex $item 0]
+    if {$kind eq "path" && $i + 1 < $count && [lindex $result [expr {$i + 1}] 0] eq "point"
+        && ($i + 2 == $count || [lindex $result [expr {$i + 2}] 0] in {path junction short})} {
+      set point [lindex $result [expr {$i + 1}]]
+      set place [lrange $point 2 3]
+      if {[dict exists $places $place]} {
+        dict set renamed [lindex $point 1] [dict get $places $place]
+        incr i
+        continue
+      }
+    }
+    if {$kind in {junction short} && [dict exists $renamed [lindex $item 4]]} {
+      lset item 4 [dict get $renamed [lindex $item 4]]
+    }
+    if {$kind eq "point" && ![dict exists $places [lrange $item 2 3]]} {
+      dict set places [lrange $item 2 3] [lindex $item 1]
+    }
+    lappend final $item
+  }
+  dict set original [$root getName] $final
+}
 progress "moved [dict size $moved] points of [$root getName] at the pad to Metal3"
 
 # Write a trunk net with a patch over each segment and each narrow gap

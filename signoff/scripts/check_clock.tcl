@@ -166,6 +166,14 @@ set status [catch {
   puts [format "check_clock: latest late against earliest early arrival %.3f ns (not judged)" [expr {$insertion - $first_early}]]
   puts "check_clock: latest sinks"
   foreach entry [lrange [lreverse $late] 0 4] { puts [format "check_clock:   %.3f ns %s" {*}$entry] }
+  puts "check_clock: earliest sinks"
+  foreach entry [lrange $late 0 4] { puts [format "check_clock:   %.3f ns %s" {*}$entry] }
+  set flop_late {}
+  foreach entry $late {
+    if {[llength [get_cells -quiet -of_objects [get_pins [lindex $entry 1]] -filter "is_memory"]] == 0} { lappend flop_late $entry }
+  }
+  puts [format "check_clock: late arrivals at flip-flops alone span %.3f to %.3f ns (not judged)" \
+    [lindex $flop_late 0 0] [lindex $flop_late end 0]]
   if {$insertion >= $insertion_limit} { incr failures }
   if {$skew >= $skew_limit} { incr failures }
 } message]
