@@ -76,6 +76,18 @@ proc connections {net} {
   }
   return [lsort $pins]
 }
+# Take the wires off every routed net whose pins changed since the note
+proc unwire_changed {block before} {
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    set name [$net getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [connections $net]} continue
+    odb::dbWire_destroy [$net getWire]
+    incr count
+  }
+  return $count
+}
 set before [dict create]
 foreach net [$block getNets] {
   if {![$net isSpecial]} { dict set before [$net getName] [connections $net] }
@@ -83,43 +95,38 @@ foreach net [$block getNets] {
 set masters [dict create]
 foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
 
-# Clock an SRAM earlier where its read path misses
-# The balance left delay cells between each SRAM's clock gate and its clock pins. A cell
-# taken out of that chain launches A_DOUT about 0.1 ns earlier, while the paths into the
-# macro, which keep several nanoseconds, lose as much. This comes ahead of the
-# incremental global route, which cannot follow a removed buffer on a routed net
-# (GRT-0703), and the joined net loses its wires.
-proc pin_slack {pattern} {
-  set worst 1e9
-  foreach pin [get_pins -quiet $pattern] {
-    set slack [get_property $pin slack_max]
-    if {[string is double -strict $slack]} { set worst [expr {min($worst, $slack)}] }
-  }
-  return $worst
+# Trim the core clock's skew and clock SRAMs earlier where their read paths miss
+source flow/clock_trim.tcl
+
+# Drive long routed nets from a strong buffer beside their driver
+# The channels between BUF0 and BUF1 and between WORK0 and WORK1 hold the pins of two
+# SRAMs, and the router reached some of their nets round the core's north edge (2,245 um
+# of wire for a 567 um span, 7.7 ns of slew behind an o21ai_1 in run closure). The
+# repair estimates a net from its Steiner tree and left them. Each signal net whose
+# extracted wire breaks a slew or capacitance limit, and that has no port, gets a
+# sg13g2_buf_8 at its driver pin before all of its loads; an SRAM output, whose limit
+# is 64 fF and whose read path is short of time, gets a sg13g2_buf_4. Run closure-2's
+# ECO looked a net up by the timer's name, which escapes a bus bit's brackets, so every
+# bus net (158 SRAM outputs over 64 fF at sign-off's slow corner among them) was passed
+# over; the net is now taken from the pin.
+with_output_to_variable violators { report_check_types -max_slew -max_capacitance -violators }
+set long_nets [dict create]
+foreach line [split $violators \n] {
+  if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin_name]} continue
+  set pin [get_pins -quiet $pin_name]
+  if {[llength $pin] != 1} { set pin [get_pins -quiet [string map {[ \\[ ] \\]} $pin_name]] }
+  if {[llength $pin] != 1} { error "eco drive: pin $pin_name not found" }
+  set db_net [[sta::sta_to_db_pin $pin] getNet]
+  if {$db_net eq "NULL" || [$db_net getSigType] ne "SIGNAL" || [llength [$db_net getBTerms]]} continue
+  set driver [$db_net getFirstOutput]
+  if {$driver eq "NULL" || [string match sg13g2_IOPad* [[[$driver getInst] getMaster] getName]]} continue
+  dict set long_nets [$db_net getName] $db_net
 }
-set advanced 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] ne "BLOCK"} continue
-  set macro [$inst getName]
-  for {set round 0} {$round < 8} {incr round} {
-    set read [pin_slack "$macro/A_DOUT*"]
-    if {$read >= 0.05} break
-    set inputs 1e9
-    foreach pattern {A_ADDR* A_DIN* A_BM* A_MEN A_WEN A_REN A_BIST_*} {
-      set inputs [expr {min($inputs, [pin_slack "$macro/$pattern"])}]
-    }
-    if {$inputs < 0.3} break
-    set driver [[[$inst findITerm A_CLK] getNet] getFirstOutput]
-    if {$driver eq "NULL" || ![string match clock_delay* [[$driver getInst] getName]]} break
-    set name [[$driver getInst] getName]
-    remove_buffers $name
-    set clock_net [[$inst findITerm A_CLK] getNet]
-    if {[$clock_net getWire] ne "NULL"} { odb::dbWire_destroy [$clock_net getWire] }
-    puts [format "advanced the clock of %s by removing %s: read slack %.3f ns, input slack %.3f ns" $macro $name $read $inputs]
-    incr advanced
-  }
+# Their wires go before the incremental global route starts, as every net changed ahead
+# of it does.
+dict for {name db_net} $long_nets {
+  if {[$db_net getWire] ne "NULL"} { odb::dbWire_destroy [$db_net getWire] }
 }
-puts "removed $advanced delay cells from SRAM clock branches"
 
 # Repair slew, capacitance, fanout, setup and hold on the extracted wires at both corners
 remove_fillers
@@ -133,6 +140,7 @@ estimate_parasitics -placement
 foreach corner {slow fast} {
   read_corner_spef $::env(ECO_OUTPUT)/${pass}_before.spef $corner $corner
 }
+trim_apply
 
 # Split clock nets that drive more than eight pins, the kit's fanout limit
 # The tree builder leaves the roots of some small trees above it (bist_clk 32 and
@@ -141,7 +149,8 @@ foreach corner {slow fast} {
 proc pin_of {iterm} {
   set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
   set pin [get_pins -quiet $name]
-  if {[llength $pin] != 1} { error "clock load $name not found" }
+  if {[llength $pin] != 1} { set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]] }
+  if {[llength $pin] != 1} { error "load $name not found" }
   return $pin
 }
 set split 0
@@ -176,27 +185,7 @@ foreach net [$block getNets] {
 }
 puts "split clock nets with $split buffers"
 
-# Drive long routed nets from a strong buffer beside their driver
-# The channels between BUF0 and BUF1 and between WORK0 and WORK1 hold the pins of two
-# SRAMs, and the router reached some of their nets round the core's north edge (2,245 um
-# of wire for a 567 um span, 7.7 ns of slew behind an o21ai_1 in run closure). The
-# repair estimates a net from its Steiner tree and left them. Each signal net whose
-# extracted wire breaks a slew or capacitance limit, and that has no port, gets a
-# sg13g2_buf_8 at its driver pin before all of its loads.
-with_output_to_variable violators { report_check_types -max_slew -max_capacitance -violators }
-set long_nets [dict create]
-foreach line [split $violators \n] {
-  if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin_name]} continue
-  set pin [get_pins -quiet $pin_name]
-  if {[llength $pin] != 1} continue
-  set net [get_nets -quiet -of_objects $pin]
-  if {[llength $net] != 1} continue
-  set db_net [$block findNet [get_full_name $net]]
-  if {$db_net eq "NULL" || [$db_net getSigType] ne "SIGNAL" || [llength [$db_net getBTerms]]} continue
-  set driver [$db_net getFirstOutput]
-  if {$driver eq "NULL" || [string match sg13g2_IOPad* [[[$driver getInst] getMaster] getName]]} continue
-  dict set long_nets [$db_net getName] $db_net
-}
+# Drive the long nets found above
 set driven 0
 dict for {name db_net} $long_nets {
   set driver [$db_net getFirstOutput]
@@ -206,7 +195,9 @@ dict for {name db_net} $long_nets {
   }
   if {[llength $loads] == 0} continue
   set box [$driver getBBox]
-  insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads -buffer_name eco_drive -net_name eco_drive_net \
+  set cell sg13g2_buf_8
+  if {[[[$driver getInst] getMaster] getType] eq "BLOCK"} { set cell sg13g2_buf_4 }
+  insert_buffer -buffer_cell $cell -load_pins $loads -buffer_name eco_drive -net_name eco_drive_net \
     -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
   incr driven
 }
@@ -214,7 +205,11 @@ puts "drove $driven long routed nets from a buffer beside their driver"
 
 repair_design -verbose
 source flow/removal_repair.tcl
-repair_timing -setup -hold -verbose -repair_tns 100 \
+# Without buffer removal: its move merges two nets' global routes, and on a net that
+# the ECO had just buffered or taken the wire off it stopped with GRT-0703 (no route
+# segment at the removed buffer's pin; trial of the clock trim on run closure-2). It
+# would also take out the drivers and delay cells placed above.
+repair_timing -setup -hold -verbose -repair_tns 100 -skip_buffer_removal \
   -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN)
 # Legalize the new and resized cells around the others
 # Left free, the placer moved thousands of cells to make room, and the incremental
@@ -235,15 +230,7 @@ check_placement -verbose
 report_slack ${pass}_repaired slow
 
 # Route the touched nets again and leave the rest as they are
-set touched 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-  set name [$net getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [connections $net]} continue
-  odb::dbWire_destroy [$net getWire]
-  incr touched
-}
-puts "rerouting $touched touched nets"
+puts "rerouting [unwire_changed $block $before] touched nets"
 global_route -end_incremental -congestion_iterations 10 -allow_congestion -verbose
 set route_args [list -output_drc $::env(ECO_OUTPUT)/${pass}_route_drc.rpt -verbose 1]
 detailed_route {*}$route_args

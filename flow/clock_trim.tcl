@@ -1,0 +1,462 @@
+# Trim the core clock's skew on the extracted wires
+# The requirements hold clk_core's insertion delay under 3.5 ns and its skew under 0.6 ns
+# over all flip-flops and SRAM clock pins. In run closure-2 the routed tree reached its
+# registers from 2.565 to 3.421 ns at the slow corner: the leaf buffers that the clock
+# step added for far registers came up to 0.69 ns late, and some leaves of the dout and
+# capture gates 0.15 ns early, while 94% of the sinks lay between 2.7 and 3.0 ns.
+#
+# The target is the densest window of trim_width over the sinks' late arrivals at the
+# slow corner. A driver whose sinks come early gets sg13g2_buf_2 delay cells ahead of
+# it, as many as keep its latest sink inside the window. A late sink first loses a
+# balancing delay cell on its path, where every sink behind that cell stays inside the
+# window; a leaf buffer that is still late and takes its input with over 0.3 ns of slew
+# gets a sg13g2_buf_16 beside its feed to drive the long wire; one with a sharp input is
+# fed one level higher up its branch, where that net has room under the kit's fanout
+# limit of 8 and every sink behind the leaf stays inside the window. An SRAM whose read
+# path misses is then clocked earlier by a balancing cell only as far as the window
+# allows.
+#
+# Cells are removed here, ahead of the incremental global route, which cannot follow a
+# removed buffer on a routed net (GRT-0703); the joined net loses its wires and is
+# routed again with the nets that the ECO touches. Cells are added and pins moved by
+# trim_apply, once that route has started.
+
+set trim_clock clk_core
+set trim_width 0.45
+set trim_margin 0.02
+# A sg13g2_buf_2 with one load at the slow corner: the balancing cells of run closure-2
+# took 0.10 to 0.16 ns each.
+set trim_stage 0.11
+set trim_balance {clock_delay* clock_leaf_delay* clock_trim[0-9]*}
+
+proc trim_pin {name} {
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] != 1} { set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]] }
+  if {[llength $pin] != 1} { error "clock trim: pin $name not found" }
+  return $pin
+}
+
+# Estimate again and read the extraction again after cells are taken out
+# An insert_buffer after a removal stopped with EST-0104 (inconsistent parasitics state).
+set trim_dirty 0
+proc trim_refresh {} {
+  if {!$::trim_dirty} return
+  estimate_parasitics -placement
+  foreach corner {slow fast} {
+    read_corner_spef $::env(ECO_OUTPUT)/$::env(ECO_PASS)_before.spef $corner $corner
+  }
+  set ::trim_dirty 0
+}
+# Cells are added and pins moved once the incremental global route has started, as the
+# ECO's other buffers are: a buffer added to a routed net ahead of it stopped the repair
+# with GRT-0703. Each edit is kept by name until trim_apply.
+set trim_later {}
+proc trim_insert {cell pins name location} {
+  lappend ::trim_later [list insert $cell $pins $name $location]
+}
+proc trim_move {pin net} {
+  lappend ::trim_later [list move $pin $net]
+}
+proc trim_apply {} {
+  set done 0
+  foreach edit $::trim_later {
+    switch [lindex $edit 0] {
+      insert {
+        lassign $edit kind cell pins name location
+        set objects [lmap pin $pins { trim_pin $pin }]
+        insert_buffer -buffer_cell $cell -load_pins $objects -buffer_name $name -net_name ${name}_net -location $location
+      }
+      move {
+        lassign $edit kind pin net
+        set object [trim_pin $pin]
+        set old [[sta::sta_to_db_pin $object] getNet]
+        disconnect_pin [$old getName] $object
+        connect_pin $net $object
+      }
+    }
+    incr done
+  }
+  puts "clock trim: made $done edits of the trim"
+}
+
+proc trim_arrival {pin} {
+  set arrival [get_property $pin arrival_max_rise]
+  if {![string is double -strict $arrival]} { error "clock trim: no arrival at [get_full_name $pin]" }
+  return $arrival
+}
+
+# The sinks of a clock: register clock pins and the SRAM inputs that it clocks, by their
+# names in the database (the timer's names escape a bus bit's brackets)
+proc trim_sinks {clock} {
+  set sinks [dict create]
+  foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
+    set iterm [sta::sta_to_db_pin $pin]
+    dict set sinks "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" [trim_arrival $pin]
+  }
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getType] ne "BLOCK"} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "CLOCK"} continue
+      set name "[$inst getName]/[[$iterm getMTerm] getName]"
+      set pin [trim_pin $name]
+      foreach pin_clock [get_property $pin clocks] {
+        if {[get_name $pin_clock] eq $clock} { dict set sinks $name [trim_arrival $pin] }
+      }
+    }
+  }
+  return $sinks
+}
+
+# The clock input of a tree cell
+proc trim_input {inst} {
+  foreach name {A CLK} {
+    set iterm [$inst findITerm $name]
+    if {$iterm ne "NULL"} { return $iterm }
+  }
+  return NULL
+}
+
+# The sinks behind a cell's output, by name
+proc trim_behind {inst sinks} {
+  set found {}
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { lappend nets [$iterm getNet] }
+  }
+  set seen {}
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      if {[dict exists $sinks $name]} {
+        lappend found $name
+        continue
+      }
+      set master [[[$iterm getInst] getMaster] getName]
+      if {[regexp {^sg13g2_(buf_|inv_|dlygate|s?lgcp_)} $master]} {
+        foreach out [[$iterm getInst] getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend nets [$out getNet] }
+        }
+      }
+    }
+  }
+  return $found
+}
+
+proc trim_range {names sinks} {
+  set low 1e9
+  set high -1e9
+  foreach name $names {
+    set arrival [dict get $sinks $name]
+    set low [expr {min($low, $arrival)}]
+    set high [expr {max($high, $arrival)}]
+  }
+  return [list $low $high]
+}
+
+proc trim_shift {names delta} {
+  foreach name $names { dict set ::trim_sinks $name [expr {[dict get $::trim_sinks $name] + $delta}] }
+}
+
+set block [ord::get_db_block]
+
+# Remove clock buffers that drive nothing
+# The clock step's far-register leaves took every load off one leaf buffer of the capture
+# tree in run closure-2 (clkbuf_4_4__f_u_core.capture_clk), which stayed on its feed net.
+set dead 0
+foreach inst [$block getInsts] {
+  if {![regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} continue
+  set output [$inst findITerm X]
+  set input [$inst findITerm A]
+  if {$output eq "NULL" || $input eq "NULL" || [$input getNet] eq "NULL"} continue
+  if {[[$input getNet] getSigType] ne "CLOCK"} continue
+  set net [$output getNet]
+  # The tree builder's dummy loads (clkload*) have no output net and stay
+  if {$net eq "NULL" || [llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0} continue
+  puts "clock trim: removed [$inst getName], which drives no load"
+  set feed [$input getNet]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+  if {[$feed getWire] ne "NULL"} { odb::dbWire_destroy [$feed getWire] }
+  incr dead
+  set trim_dirty 1
+}
+puts "clock trim: removed $dead clock buffers without loads"
+trim_refresh
+
+set trim_sinks [trim_sinks $trim_clock]
+if {[dict size $trim_sinks] == 0} { error "clock trim: $trim_clock reaches no sink" }
+
+# The densest window
+set sorted [lsort -real [dict values $trim_sinks]]
+set count [llength $sorted]
+set best 0
+set window_low [lindex $sorted 0]
+set last 0
+for {set first 0} {$first < $count} {incr first} {
+  while {$last < $count && [lindex $sorted $last] <= [lindex $sorted $first] + $trim_width} { incr last }
+  if {$last - $first > $best} {
+    set best [expr {$last - $first}]
+    set window_low [lindex $sorted $first]
+  }
+}
+set window_high [expr {$window_low + $trim_width}]
+puts [format "clock trim: %d sinks of %s from %.3f to %.3f ns, %d of them in the window %.3f to %.3f ns" \
+  $count $trim_clock [lindex $sorted 0] [lindex $sorted end] $best $window_low $window_high]
+
+# Delay the drivers of early sinks
+set early {}
+dict for {name arrival} $trim_sinks {
+  if {$arrival >= $window_low} continue
+  set iterm [[$block findInst [file dirname $name]] findITerm [file tail $name]]
+  set driver [[$iterm getNet] getFirstOutput]
+  if {$driver eq "NULL"} continue
+  dict set early [[$driver getInst] getName] 1
+}
+set delayed 0
+set left_early {}
+foreach name [dict keys $early] {
+  set inst [$block findInst $name]
+  set input [trim_input $inst]
+  set behind [trim_behind $inst $trim_sinks]
+  lassign [trim_range $behind $trim_sinks] low high
+  set need [expr {int(ceil(($window_low + $trim_margin - $low) / $trim_stage))}]
+  set room [expr {int(floor(($window_high - $trim_margin - $high) / $trim_stage))}]
+  set stages [expr {min($need, $room)}]
+  if {$input eq "NULL" || $stages <= 0} {
+    lappend left_early [format "%s (%.3f to %.3f ns)" $name $low $high]
+    continue
+  }
+  lassign [$inst getLocation] x y
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    trim_insert sg13g2_buf_2 [list "$name/[[$input getMTerm] getName]"] clock_trim \
+      [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  }
+  trim_shift $behind [expr {$stages * $trim_stage}]
+  puts [format "clock trim: %d delay cells ahead of %s, %d sinks from %.3f to %.3f ns" $stages $name [llength $behind] $low $high]
+  incr delayed $stages
+}
+
+# Take balancing cells out of late paths, then feed late leaves higher up
+set removed 0
+set refed 0
+set driven 0
+set driven_leaves {}
+set left_late {}
+set late [lsort -real -decreasing -index 1 [lmap {name arrival} $trim_sinks { list $name $arrival }]]
+foreach entry $late {
+  lassign $entry name
+  if {[dict get $trim_sinks $name] <= $window_high} break
+  set iterm [[$block findInst [file dirname $name]] findITerm [file tail $name]]
+  set tried {}
+  while {[dict get $trim_sinks $name] > $window_high - $trim_margin} {
+    # The nearest balancing cell above the sink whose removal keeps its sinks in the window
+    set net [$iterm getNet]
+    set done 0
+    for {set depth 0} {$depth < 40 && !$done} {incr depth} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} break
+      set cell [$driver getInst]
+      set input [trim_input $cell]
+      if {$input eq "NULL" || [$input getNet] eq "NULL"} break
+      set cell_name [$cell getName]
+      set balance 0
+      foreach pattern $trim_balance { if {[string match $pattern $cell_name]} { set balance 1 } }
+      if {$balance && ![dict exists $tried $cell_name]} {
+        dict set tried $cell_name 1
+        set delay [expr {[trim_arrival [trim_pin $cell_name/X]] - [trim_arrival [trim_pin $cell_name/A]]}]
+        set behind [trim_behind $cell $trim_sinks]
+        lassign [trim_range $behind $trim_sinks] low high
+        if {$low - $delay < $window_low + $trim_margin} break
+        # A load of the cell finds the joined net once the cell is gone
+        set load NULL
+        foreach other [$net getITerms] { if {[$other isInputSignal]} { set load $other; break } }
+        if {$load eq "NULL"} break
+        remove_buffers $cell_name
+        set trim_dirty 1
+        set joined [$load getNet]
+        if {[$joined getWire] ne "NULL"} { odb::dbWire_destroy [$joined getWire] }
+        trim_shift $behind [expr {-$delay}]
+        puts [format "clock trim: removed %s (%.3f ns) above %d sinks, now %.3f to %.3f ns" $cell_name $delay \
+          [llength $behind] [expr {$low - $delay}] [expr {$high - $delay}]]
+        incr removed
+        set done 1
+        break
+      }
+      set net [$input getNet]
+    }
+    if {$done} continue
+
+    # Drive a slow leaf's long feed wire from a strong buffer beside the feed
+    # The far-register leaves of run closure-2 sat 450 to 1,000 um from the buffer that fed
+    # them, and took their input with up to 0.72 ns of slew.
+    set leaf [[[$iterm getNet] getFirstOutput] getInst]
+    set leaf_input [trim_input $leaf]
+    if {[dict exists $driven_leaves [$leaf getName]]} break
+    if {$leaf_input ne "NULL"} {
+      set leaf_pin_name "[$leaf getName]/[[$leaf_input getMTerm] getName]"
+      set slew [get_property [trim_pin $leaf_pin_name] slew_max]
+      set feed_iterm [[$leaf_input getNet] getFirstOutput]
+      if {$slew > 0.3 && $feed_iterm ne "NULL"} {
+        set box [[$feed_iterm getInst] getBBox]
+        trim_insert sg13g2_buf_16 [list $leaf_pin_name] clock_trim_drive \
+          [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+        puts [format "clock trim: drive the feed of %s (%.3f ns of slew) from a buffer beside %s" [$leaf getName] \
+          $slew [[$feed_iterm getInst] getName]]
+        incr driven
+        # Its gain shows only once the new net is extracted, in the next pass, and the
+        # other sinks of the leaf wait for it
+        dict set driven_leaves [$leaf getName] 1
+        break
+      }
+    }
+
+    # Feed the sink's leaf buffer from the net above its feed
+    set leaf [[[$iterm getNet] getFirstOutput] getInst]
+    set leaf_input [trim_input $leaf]
+    if {$leaf_input eq "NULL" || [dict exists $tried "feed:[$leaf getName]"]} break
+    dict set tried "feed:[$leaf getName]" 1
+    set feed [[[$leaf_input getNet] getFirstOutput] getInst]
+    set feed_input [trim_input $feed]
+    if {![regexp {^sg13g2_buf_} [[$feed getMaster] getName]] || $feed_input eq "NULL"} break
+    set upper [$feed_input getNet]
+    set loads 0
+    foreach other [$upper getITerms] { if {[$other isInputSignal]} { incr loads } }
+    if {$loads >= 8} break
+    set gain [expr {[trim_arrival [trim_pin [$feed getName]/X]] - [trim_arrival [trim_pin [$feed getName]/A]]}]
+    set behind [trim_behind $leaf $trim_sinks]
+    lassign [trim_range $behind $trim_sinks] low high
+    if {$gain <= 0 || $low - $gain < $window_low + $trim_margin} break
+    trim_move "[$leaf getName]/[[$leaf_input getMTerm] getName]" [$upper getName]
+    dict set driven_leaves [$leaf getName] 1
+    trim_shift $behind [expr {-$gain}]
+    puts [format "clock trim: feed %s from %s, above %s (%.3f ns), %d sinks now %.3f to %.3f ns" [$leaf getName] \
+      [$upper getName] [$feed getName] $gain [llength $behind] [expr {$low - $gain}] [expr {$high - $gain}]]
+    incr refed
+  }
+  if {[dict get $trim_sinks $name] > $window_high} {
+    lappend left_late [format "%s %.3f ns" $name [dict get $trim_sinks $name]]
+  }
+}
+puts "clock trim: $delayed delay cells added ahead of [expr {[dict size $early] - [llength $left_early]}] drivers, $removed balancing cells removed, $refed leaves fed higher, $driven long leaf feeds driven"
+foreach line $left_early { puts "clock trim: early sinks left at $line" }
+foreach line $left_late { puts "clock trim: late sink left at $line" }
+
+# Give registers with slow clock edges a leaf buffer of their own
+# Sign-off holds clock pins to 150 ps of slew at the typical corner; in run closure-2 one
+# capture register 440 um from its leaf took 524 ps. A register whose clock pin sees
+# more than 0.25 ns at the slow corner gets a sg13g2_buf_8 beside it, shared by the
+# slow registers of its net within 60 um.
+set sharpened 0
+set slow_pins [dict create]
+dict for {name arrival} $trim_sinks {
+  set inst [$block findInst [file dirname $name]]
+  if {[[$inst getMaster] getType] eq "BLOCK"} continue
+  set pin [trim_pin $name]
+  if {[get_property $pin slew_max] <= 0.25} continue
+  set net [[$inst findITerm [file tail $name]] getNet]
+  dict lappend slow_pins [$net getName] [list $name {*}[$inst getLocation]]
+}
+dict for {net_name entries} $slow_pins {
+  while {[llength $entries]} {
+    lassign [lindex $entries 0] first x0 y0
+    set group {}
+    set rest {}
+    foreach entry $entries {
+      lassign $entry name x y
+      if {abs($x - $x0) + abs($y - $y0) <= 60 * $dbu} { lappend group $entry } else { lappend rest $entry }
+    }
+    set entries $rest
+    set sum_x 0
+    set sum_y 0
+    set pins {}
+    foreach entry $group {
+      lassign $entry name x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set count [llength $group]
+    trim_insert sg13g2_buf_8 [lmap entry $group { lindex $entry 0 }] clock_trim_leaf \
+      [list [expr {$sum_x / $count / double($dbu)}] [expr {$sum_y / $count / double($dbu)}]]
+    puts [format "clock trim: a leaf buffer beside %d registers of %s with slow clock edges, first %s" $count $net_name [lindex $group 0 0]]
+    incr sharpened
+  }
+}
+puts "clock trim: $sharpened leaf buffers for slow clock edges"
+
+# Clock an SRAM earlier where its read path misses, as far as the window allows
+# A balancing cell taken out of an SRAM's clock branch launches A_DOUT about 0.1 ns
+# earlier, while the paths into the macro, which keep several nanoseconds, lose as much.
+proc pin_slack {pattern} {
+  set worst 1e9
+  foreach pin [get_pins -quiet $pattern] {
+    set slack [get_property $pin slack_max]
+    if {[string is double -strict $slack]} { set worst [expr {min($worst, $slack)}] }
+  }
+  return $worst
+}
+set advanced 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "BLOCK"} continue
+  set macro [$inst getName]
+  for {set round 0} {$round < 8} {incr round} {
+    set read [pin_slack "$macro/A_DOUT*"]
+    if {$read >= 0.05} break
+    set inputs 1e9
+    foreach pattern {A_ADDR* A_DIN* A_BM* A_MEN A_WEN A_REN A_BIST_*} {
+      set inputs [expr {min($inputs, [pin_slack "$macro/$pattern"])}]
+    }
+    if {$inputs < 0.3} break
+    set clock_pin [$inst findITerm A_CLK]
+    set driver [[$clock_pin getNet] getFirstOutput]
+    if {$driver eq "NULL"} break
+    set cell [$driver getInst]
+    set name [$cell getName]
+    set balance 0
+    foreach pattern $trim_balance { if {[string match $pattern $name]} { set balance 1 } }
+    if {!$balance} break
+    set delay [expr {[trim_arrival [trim_pin $name/X]] - [trim_arrival [trim_pin $name/A]]}]
+    set behind [trim_behind $cell $trim_sinks]
+    lassign [trim_range $behind $trim_sinks] low high
+    if {$low - $delay < $window_low + $trim_margin} {
+      puts [format "clock trim: %s read slack %.3f ns, its clock stays at %.3f ns inside the window" $macro $read $low]
+      break
+    }
+    remove_buffers $name
+    set trim_dirty 1
+    set clock_net [$clock_pin getNet]
+    if {[$clock_net getWire] ne "NULL"} { odb::dbWire_destroy [$clock_net getWire] }
+    trim_shift $behind [expr {-$delay}]
+    puts [format "clock trim: advanced the clock of %s by removing %s: read slack %.3f ns, input slack %.3f ns, clock %.3f ns" \
+      $macro $name $read $inputs [expr {$low - $delay}]]
+    incr advanced
+  }
+}
+puts "clock trim: removed $advanced balancing cells from SRAM clock branches"
+set sorted [lsort -real [dict values $trim_sinks]]
+puts [format "clock trim: estimated sinks from %.3f to %.3f ns after the trim" [lindex $sorted 0] [lindex $sorted end]]
+
+# Take the wires off every routed net whose pins changed
+# The incremental global route cannot follow a removed buffer on a routed net
+# (GRT-0703); these nets are routed again with the rest.
+puts "clock trim: took the wires off [unwire_changed $block $before] nets whose pins changed"
+# and off the nets that trim_apply will change
+set unwired 0
+foreach edit $trim_later {
+  set pins [lindex $edit 2]
+  if {[lindex $edit 0] eq "move"} { set pins [list [lindex $edit 1]] }
+  set nets {}
+  foreach pin $pins { lappend nets [[sta::sta_to_db_pin [trim_pin $pin]] getNet] }
+  if {[lindex $edit 0] eq "move"} { lappend nets [$block findNet [lindex $edit 2]] }
+  foreach net $nets {
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr unwired
+    }
+  }
+}
+puts "clock trim: took the wires off $unwired nets that the trim will change"
