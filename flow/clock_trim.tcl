@@ -11,8 +11,8 @@
 # balancing delay cell on its path, where every sink behind that cell stays inside the
 # window; a leaf buffer that is still late and takes its input with over 0.3 ns of slew
 # gets a sg13g2_buf_16 beside its feed to drive the long wire; one with a sharp input is
-# fed one level higher up its branch, where that net has room under the kit's fanout
-# limit of 8 and every sink behind the leaf stays inside the window. An SRAM whose read
+# fed up to three buffers higher on its branch, from the first net there with room under
+# the kit's fanout limit of 8 that keeps every sink behind the leaf inside the window. An SRAM whose read
 # path misses is then clocked earlier by a balancing cell only as far as the window
 # allows.
 #
@@ -315,27 +315,42 @@ foreach entry $late {
       }
     }
 
-    # Feed the sink's leaf buffer from the net above its feed
+    # Feed the sink's leaf buffer from a net up to three buffers higher on its branch
+    # The first net up with room under the fanout limit, whose gain keeps every sink
+    # behind the leaf inside the window, takes the leaf's input. The gain is the
+    # arrival at the leaf's input less that at the new net's driver; the longer wire
+    # to the new net shows in the next pass.
     set leaf [[[$iterm getNet] getFirstOutput] getInst]
     set leaf_input [trim_input $leaf]
     if {$leaf_input eq "NULL" || [dict exists $tried "feed:[$leaf getName]"]} break
     dict set tried "feed:[$leaf getName]" 1
-    set feed [[[$leaf_input getNet] getFirstOutput] getInst]
-    set feed_input [trim_input $feed]
-    if {![regexp {^sg13g2_buf_} [[$feed getMaster] getName]] || $feed_input eq "NULL"} break
-    set upper [$feed_input getNet]
-    set loads 0
-    foreach other [$upper getITerms] { if {[$other isInputSignal]} { incr loads } }
-    if {$loads >= 8} break
-    set gain [expr {[trim_arrival [trim_pin [$feed getName]/X]] - [trim_arrival [trim_pin [$feed getName]/A]]}]
+    set leaf_pin_name "[$leaf getName]/[[$leaf_input getMTerm] getName]"
+    set arrival [trim_arrival [trim_pin $leaf_pin_name]]
     set behind [trim_behind $leaf $trim_sinks]
     lassign [trim_range $behind $trim_sinks] low high
-    if {$gain <= 0 || $low - $gain < $window_low + $trim_margin} break
-    trim_move "[$leaf getName]/[[$leaf_input getMTerm] getName]" [$upper getName]
+    set net [$leaf_input getNet]
+    set chosen ""
+    for {set level 1} {$level <= 3 && $chosen eq ""} {incr level} {
+      if {[$net getFirstOutput] eq "NULL"} break
+      set above [[$net getFirstOutput] getInst]
+      set above_input [trim_input $above]
+      if {![regexp {^sg13g2_buf_} [[$above getMaster] getName]] || $above_input eq "NULL"} break
+      set net [$above_input getNet]
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} break
+      set loads 0
+      foreach other [$net getITerms] { if {[$other isInputSignal]} { incr loads } }
+      if {$loads >= 8} continue
+      set gain [expr {$arrival - [trim_arrival [trim_pin "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]]}]
+      if {$gain <= 0 || $low - $gain < $window_low + $trim_margin} continue
+      set chosen $net
+    }
+    if {$chosen eq ""} break
+    trim_move $leaf_pin_name [$chosen getName]
     dict set driven_leaves [$leaf getName] 1
     trim_shift $behind [expr {-$gain}]
-    puts [format "clock trim: feed %s from %s, above %s (%.3f ns), %d sinks now %.3f to %.3f ns" [$leaf getName] \
-      [$upper getName] [$feed getName] $gain [llength $behind] [expr {$low - $gain}] [expr {$high - $gain}]]
+    puts [format "clock trim: feed %s from %s, %d levels up (%.3f ns), %d sinks now %.3f to %.3f ns" [$leaf getName] \
+      [$chosen getName] [expr {$level - 1}] $gain [llength $behind] [expr {$low - $gain}] [expr {$high - $gain}]]
     incr refed
   }
   if {[dict get $trim_sinks $name] > $window_high} {
