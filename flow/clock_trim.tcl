@@ -11,10 +11,11 @@
 # balancing delay cell on its path, where every sink behind that cell stays inside the
 # window; a leaf buffer that is still late and takes its input with over 0.3 ns of slew
 # gets a sg13g2_buf_16 beside its feed to drive the long wire; one with a sharp input is
-# fed up to three buffers higher on its branch, from the first net there with room under
-# the kit's fanout limit of 8 that keeps every sink behind the leaf inside the window. An SRAM whose read
-# path misses is then clocked earlier by a balancing cell only as far as the window
-# allows.
+# fed up to three buffers higher on its branch, from the first net there with room
+# under the kit's fanout limit of 8 that keeps every sink behind the leaf inside the
+# window. An SRAM whose read path misses is then clocked earlier by a balancing cell
+# only as far as the window allows, and the registers that take its A_DOUT later by
+# delay cells within it.
 #
 # Cells are removed here, ahead of the incremental global route, which cannot follow a
 # removed buffer on a routed net (GRT-0703); the joined net loses its wires and is
@@ -452,6 +453,78 @@ foreach inst [$block getInsts] {
   }
 }
 puts "clock trim: removed $advanced balancing cells from SRAM clock branches"
+
+# Clock the dout registers of an SRAM later where its read path still misses
+# Each leaf that clocks a register behind a missing A_DOUT pin gets up to three buf_2
+# delay cells ahead of it, while its sinks stay inside the window and the paths that
+# start at its registers keep the stage's delay and the margin as slack.
+set retarded 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "BLOCK"} continue
+  set macro [$inst getName]
+  set leaves {}
+  foreach iterm [$inst getITerms] {
+    if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+    set slack [get_property [trim_pin "$macro/[[$iterm getMTerm] getName]"] slack_max]
+    if {![string is double -strict $slack] || $slack >= 0.05} continue
+    # The registers behind the pin, through the buffers that the ECO put on its net
+    set loads [[$iterm getNet] getITerms]
+    for {set index 0} {$index < [llength $loads]} {incr index} {
+      set load [lindex $loads $index]
+      if {![$load isInputSignal]} continue
+      set register [$load getInst]
+      if {[regexp {^sg13g2_buf_} [[$register getMaster] getName]]} {
+        set output [$register findITerm X]
+        if {[$output getNet] ne "NULL"} { lappend loads {*}[[$output getNet] getITerms] }
+        continue
+      }
+      set clock [$register findITerm CLK]
+      if {$clock eq "NULL" || [$clock getNet] eq "NULL" || [[$clock getNet] getFirstOutput] eq "NULL"} continue
+      set leaf_name [[[[$clock getNet] getFirstOutput] getInst] getName]
+      if {![dict exists $leaves $leaf_name] || [dict get $leaves $leaf_name] > $slack} { dict set leaves $leaf_name $slack }
+    }
+  }
+  dict for {leaf_name read} $leaves {
+    set leaf [$block findInst $leaf_name]
+    set input [trim_input $leaf]
+    if {$input eq "NULL"} continue
+    set behind [trim_behind $leaf $trim_sinks]
+    lassign [trim_range $behind $trim_sinks] low high
+    # The worst setup slack of the paths that leave the leaf's registers
+    set launch 1e9
+    foreach name $behind {
+      set register [file dirname $name]
+      set cell [get_cells -quiet $register]
+      if {[llength $cell] != 1} { set cell [get_cells -quiet [string map {[ \\[ ] \\]} $register]] }
+      if {[llength $cell] != 1} { error "clock trim: register $register not found" }
+      foreach pin [get_pins -quiet -of_objects $cell -filter "direction==output"] {
+        set slack [get_property $pin slack_max]
+        if {[string is double -strict $slack]} { set launch [expr {min($launch, $slack)}] }
+      }
+    }
+    set stages 0
+    while {$stages < 3 && $read + $stages * $trim_stage < 0.05
+           && $high + ($stages + 1) * $trim_stage <= $window_high - $trim_margin
+           && $launch - ($stages + 1) * $trim_stage >= $::env(SETUP_SLACK_MARGIN)} {
+      incr stages
+    }
+    if {$stages == 0} {
+      puts [format "clock trim: %s read slack %.3f ns, its dout leaf %s stays (sinks to %.3f ns, launch slack %.3f ns)" \
+        $macro $read $leaf_name $high $launch]
+      continue
+    }
+    lassign [$leaf getLocation] x y
+    for {set stage 0} {$stage < $stages} {incr stage} {
+      trim_insert sg13g2_buf_2 [list "$leaf_name/[[$input getMTerm] getName]"] clock_trim \
+        [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    }
+    trim_shift $behind [expr {$stages * $trim_stage}]
+    puts [format "clock trim: %d delay cells ahead of %s, the dout leaf of %s (read slack %.3f ns, launch slack %.3f ns)" \
+      $stages $leaf_name $macro $read $launch]
+    incr retarded $stages
+  }
+}
+puts "clock trim: $retarded delay cells ahead of SRAM dout leaves"
 set sorted [lsort -real [dict values $trim_sinks]]
 puts [format "clock trim: estimated sinks from %.3f to %.3f ns after the trim" [lindex $sorted 0] [lindex $sorted end]]
 

@@ -108,23 +108,37 @@ source flow/clock_trim.tcl
 # is 64 fF and whose read path is short of time, gets a sg13g2_buf_4. Run closure-2's
 # ECO looked a net up by the timer's name, which escapes a bus bit's brackets, so every
 # bus net (158 SRAM outputs over 64 fF at sign-off's slow corner among them) was passed
-# over; the net is now taken from the pin.
+# over; the net is now taken from the pin. An SRAM input whose slew breaks its limit
+# (0.595 ns at the slow corner) gets a sg13g2_buf_4 beside it instead: after the first
+# pass of run closure-3, 159 of the 194 pins over their slew limit in the flow's report
+# were SRAM inputs, most of them A_DIN of BANK0 to BANK3 and the BIST address bus, at the
+# end of nets whose driver that pass had made strong.
 with_output_to_variable violators { report_check_types -max_slew -max_capacitance -violators }
 set long_nets [dict create]
+set sram_inputs [dict create]
 foreach line [split $violators \n] {
   if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin_name]} continue
   set pin [get_pins -quiet $pin_name]
   if {[llength $pin] != 1} { set pin [get_pins -quiet [string map {[ \\[ ] \\]} $pin_name]] }
   if {[llength $pin] != 1} { error "eco drive: pin $pin_name not found" }
-  set db_net [[sta::sta_to_db_pin $pin] getNet]
+  set db_pin [sta::sta_to_db_pin $pin]
+  set db_net [$db_pin getNet]
   if {$db_net eq "NULL" || [$db_net getSigType] ne "SIGNAL" || [llength [$db_net getBTerms]]} continue
   set driver [$db_net getFirstOutput]
   if {$driver eq "NULL" || [string match sg13g2_IOPad* [[[$driver getInst] getMaster] getName]]} continue
-  dict set long_nets [$db_net getName] $db_net
+  if {[$db_pin isInputSignal] && [[[$db_pin getInst] getMaster] getType] eq "BLOCK"} {
+    dict set sram_inputs [$db_net getName] "[[$db_pin getInst] getName]/[[$db_pin getMTerm] getName]" $db_pin
+  } else {
+    dict set long_nets [$db_net getName] $db_net
+  }
 }
 # Their wires go before the incremental global route starts, as every net changed ahead
 # of it does.
 dict for {name db_net} $long_nets {
+  if {[$db_net getWire] ne "NULL"} { odb::dbWire_destroy [$db_net getWire] }
+}
+dict for {name pins} $sram_inputs {
+  set db_net [$block findNet $name]
   if {[$db_net getWire] ne "NULL"} { odb::dbWire_destroy [$db_net getWire] }
 }
 
@@ -184,6 +198,25 @@ foreach net [$block getNets] {
   puts "split [$net getName]: [llength $loads] loads in groups of up to $size"
 }
 puts "split clock nets with $split buffers"
+
+# Drive slow SRAM inputs from a buffer beside them
+set loaded 0
+dict for {name pins} $sram_inputs {
+  set sum_x 0
+  set sum_y 0
+  set objects {}
+  dict for {pin_name iterm} $pins {
+    set box [$iterm getBBox]
+    set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+    set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+    lappend objects [pin_of $iterm]
+  }
+  set count [dict size $pins]
+  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $objects -buffer_name eco_load -net_name eco_load_net \
+    -location [list [expr {$sum_x / $count / $dbu}] [expr {$sum_y / $count / $dbu}]]
+  incr loaded
+}
+puts "drove slow SRAM inputs of $loaded nets from a buffer beside them"
 
 # Drive the long nets found above
 set driven 0

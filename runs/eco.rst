@@ -1,5 +1,5 @@
-eco: repair on the routed database in two passes
-================================================
+eco: repair on the routed database in passes
+============================================
 
 Run closure's ECO (commit ce0d9c8) took the routed layout from setup -0.471 ns
 and hold -0.268 ns to -2.098 and -0.774 ns with the flow's extraction, and to
@@ -122,6 +122,51 @@ both passes' repair had left them, since it estimates a net that it buffers
 from its Steiner tree. That led to the strong drivers on long routed nets of
 commit 20f99ec. Parasitics, power, IR, placement and structure passed; clocks
 failed on the old clock tree of run closure, which these trials kept.
+
+Clock trim and bus nets (trials on run closure-2)
+-------------------------------------------------
+
+Run closure-2's routed tree reached clk_core's sinks from 2.565 to 3.421 ns at
+sign-off's slow corner (check-clock, which now also lists the earliest sinks
+and the flip-flops' own span), and the SRAM clock advance took BANK0 to 2.196
+ns. ``flow/clock_trim.tcl`` (commit 92e1e6c) trims that on the extracted
+wires, and the long-net drivers now reach bus nets. Three trials of pass 1 ran
+on closure-2's finish database (its ``final/6_final.odb``), on 4 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Ended
+     - Cause and change
+   * - trim edits ahead of the incremental route
+     - ``GRT-0703`` in ``repair_timing``
+     - the trim also removed the tree builder's dummy loads (``clkload*``,
+       no output net), which it now keeps; and a variable of the trim hid
+       the ECO's note of each net's pins, so every wire was taken off
+   * - the same, note kept
+     - ``GRT-0703`` in ``repair_timing`` again, after 450 long nets were driven
+     - the error is raised where the global router merges two nets' routes
+       and finds no segment at the pin; the repair's buffer removal is the
+       merge. ``repair_timing`` now runs with ``-skip_buffer_removal``, which
+       also keeps the drivers and delay cells placed before it
+   * - trim additions after the route starts, no buffer removal
+     - pass 1 reached routing: repaired estimate +0.151 ns setup, +0.080 ns
+       hold at the slow corner (from -2.519 and -0.126 ns, read at the
+       slow corner's 1.12 times the capacitance)
+     - stopped during the antenna rounds, once run closure-3 had passed it
+
+The first pass of the trim found 4,752 of 4,831 sinks inside its window of
+2.604 to 3.054 ns. It put one delay cell ahead of three early leaves (BANK0's
+dout and two capture leaves, 2.567 to 2.574 ns), removed two balancing cells
+above late engine leaves, and drove the feeds of nine far-register leaves that
+took their input with 0.50 to 0.73 ns of slew. Thirty-one sinks stayed late,
+among them 20 of BANK2's dout registers at 3.21 to 3.25 ns, whose leaves had no
+balancing cell above them and a full net one level up; commit 09c5318 lets a
+late leaf take its input up to three buffers higher. The long-net drivers took
+450 nets where closure-2's took 109: closure-2's ECO had looked each net up by
+the timer's name, which escapes a bus bit's brackets, and passed over every bus
+net.
 
 Not checked here
 ----------------

@@ -277,6 +277,25 @@ set status [catch {
     dict lappend by_layer $layer [list $used $current $limit $kind $label $run]
   }
 
+  # Write every element's worst current for the EM record, when asked
+  if {[info exists ::env(EM_TABLE)] && $::env(EM_TABLE) ne ""} {
+    set table [open $::env(EM_TABLE) w]
+    set core [$block getCoreArea]
+    puts $table [format "# check_em elements of %s at %s times the power; core area %.3f %.3f %.3f %.3f um" $odb_file $scale \
+      [expr {double([$core xMin]) / $dbu}] [expr {double([$core yMin]) / $dbu}] \
+      [expr {double([$core xMax]) / $dbu}] [expr {double([$core yMax]) / $dbu}]]
+    puts $table "layer\tkind\tsize\tcurrent_mA\tlimit_mA\tused_pct\tlabel\trun"
+    dict for {layer entries} $by_layer {
+      foreach entry $entries {
+        lassign $entry used current limit kind label run
+        set size [expr {$limit / [dict get $limits $layer]}]
+        puts $table [format "%s\t%s\t%.3f\t%.5f\t%.5f\t%.2f\t%s\t%s" $layer $kind $size $current $limit $used $label $run]
+      }
+    }
+    close $table
+    puts "check_em: wrote every element to $::env(EM_TABLE)"
+  }
+
   # Report the worst elements per layer
   set over 0
   foreach layer [lsort [dict keys $by_layer]] {

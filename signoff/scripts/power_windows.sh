@@ -108,7 +108,7 @@ em_runs=""
 for window in "${windows[@]}"; do em_runs+="$work/runs/$window "; done
 echo "power_windows: judging supply current over ${#windows[@]} windows"
 em_start=$SECONDS
-EM_ODB=$POWER_ODB EM_TECH_LEF=$EM_TECH_LEF EM_RUNS=$em_runs EM_SCALE=$scale \
+EM_ODB=$POWER_ODB EM_TECH_LEF=$EM_TECH_LEF EM_RUNS=$em_runs EM_SCALE=$scale EM_TABLE=$work/em_elements.tsv \
   openroad -threads 1 -no_init -exit "$here/check_em.tcl" > "$work/em.log" 2>&1
 grep "^check_em: \(run\|PASS\|FAIL\|[A-Za-z0-9]* *[0-9]* elements\)" "$work/em.log"
 echo "power_windows: EM check took $((SECONDS - em_start)) s"
