@@ -163,6 +163,17 @@ proc trim_shift {names delta} {
   foreach name $names { dict set ::trim_sinks $name [expr {[dict get $::trim_sinks $name] + $delta}] }
 }
 
+# Put delay cells ahead of a tree cell's clock input, beside it
+proc trim_delay {inst input stages behind} {
+  lassign [$inst getLocation] x y
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    trim_insert sg13g2_buf_2 [list "[$inst getName]/[[$input getMTerm] getName]"] clock_trim \
+      [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  }
+  trim_shift $behind [expr {$stages * $::trim_stage}]
+}
+
 set block [ord::get_db_block]
 
 # Remove clock buffers that drive nothing
@@ -232,12 +243,7 @@ foreach name [dict keys $early] {
     lappend left_early [format "%s (%.3f to %.3f ns)" $name $low $high]
     continue
   }
-  lassign [$inst getLocation] x y
-  for {set stage 0} {$stage < $stages} {incr stage} {
-    trim_insert sg13g2_buf_2 [list "$name/[[$input getMTerm] getName]"] clock_trim \
-      [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
-  }
-  trim_shift $behind [expr {$stages * $trim_stage}]
+  trim_delay $inst $input $stages $behind
   puts [format "clock trim: %d delay cells ahead of %s, %d sinks from %.3f to %.3f ns" $stages $name [llength $behind] $low $high]
   incr delayed $stages
 }
@@ -513,12 +519,7 @@ foreach inst [$block getInsts] {
         $macro $read $leaf_name $high $launch]
       continue
     }
-    lassign [$leaf getLocation] x y
-    for {set stage 0} {$stage < $stages} {incr stage} {
-      trim_insert sg13g2_buf_2 [list "$leaf_name/[[$input getMTerm] getName]"] clock_trim \
-        [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
-    }
-    trim_shift $behind [expr {$stages * $trim_stage}]
+    trim_delay $leaf $input $stages $behind
     puts [format "clock trim: %d delay cells ahead of %s, the dout leaf of %s (read slack %.3f ns, launch slack %.3f ns)" \
       $stages $leaf_name $macro $read $launch]
     incr retarded $stages
