@@ -29,6 +29,9 @@ set trim_margin 0.02
 # took 0.10 to 0.16 ns each.
 set trim_stage 0.11
 set trim_balance {clock_delay* clock_leaf_delay* clock_trim[0-9]*}
+# A feed driver of an earlier pass may be taken out again where its sinks stay late: in
+# run closure-3's first pass it made one far register 0.13 ns later.
+set trim_removable [concat $trim_balance clock_trim_drive*]
 
 proc trim_pin {name} {
   set pin [get_pins -quiet $name]
@@ -253,6 +256,7 @@ set removed 0
 set refed 0
 set driven 0
 set driven_leaves {}
+set undriven {}
 set left_late {}
 set late [lsort -real -decreasing -index 1 [lmap {name arrival} $trim_sinks { list $name $arrival }]]
 foreach entry $late {
@@ -272,7 +276,7 @@ foreach entry $late {
       if {$input eq "NULL" || [$input getNet] eq "NULL"} break
       set cell_name [$cell getName]
       set balance 0
-      foreach pattern $trim_balance { if {[string match $pattern $cell_name]} { set balance 1 } }
+      foreach pattern $trim_removable { if {[string match $pattern $cell_name]} { set balance 1 } }
       if {$balance && ![dict exists $tried $cell_name]} {
         dict set tried $cell_name 1
         set delay [expr {[trim_arrival [trim_pin $cell_name/X]] - [trim_arrival [trim_pin $cell_name/A]]}]
@@ -283,6 +287,9 @@ foreach entry $late {
         set load NULL
         foreach other [$net getITerms] { if {[$other isInputSignal]} { set load $other; break } }
         if {$load eq "NULL"} break
+        if {[string match clock_trim_drive* $cell_name]} {
+          dict set undriven [[[[$iterm getNet] getFirstOutput] getInst] getName] 1
+        }
         remove_buffers $cell_name
         set trim_dirty 1
         set joined [$load getNet]
@@ -304,11 +311,12 @@ foreach entry $late {
     set leaf [[[$iterm getNet] getFirstOutput] getInst]
     set leaf_input [trim_input $leaf]
     if {[dict exists $driven_leaves [$leaf getName]]} break
-    if {$leaf_input ne "NULL"} {
+    if {$leaf_input ne "NULL" && ![dict exists $undriven [$leaf getName]]} {
       set leaf_pin_name "[$leaf getName]/[[$leaf_input getMTerm] getName]"
       set slew [get_property [trim_pin $leaf_pin_name] slew_max]
       set feed_iterm [[$leaf_input getNet] getFirstOutput]
-      if {$slew > 0.3 && $feed_iterm ne "NULL"} {
+      if {$slew > 0.3 && $feed_iterm ne "NULL"
+          && ![string match clock_trim_drive* [[$feed_iterm getInst] getName]]} {
         set box [[$feed_iterm getInst] getBBox]
         trim_insert sg13g2_buf_16 [list $leaf_pin_name] clock_trim_drive \
           [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
@@ -323,8 +331,9 @@ foreach entry $late {
     }
 
     # Feed the sink's leaf buffer from a net up to three buffers higher on its branch
-    # The first net up with room under the fanout limit, whose gain keeps every sink
-    # behind the leaf inside the window, takes the leaf's input. The gain is the
+    # Of the nets up there with room under the fanout limit whose gain keeps every sink
+    # behind the leaf above the window's start, the first that brings them inside the
+    # window takes the leaf's input, else the one that gains most. The gain is the
     # arrival at the leaf's input less that at the new net's driver; the longer wire
     # to the new net shows in the next pass.
     set leaf [[[$iterm getNet] getFirstOutput] getInst]
@@ -336,8 +345,8 @@ foreach entry $late {
     set behind [trim_behind $leaf $trim_sinks]
     lassign [trim_range $behind $trim_sinks] low high
     set net [$leaf_input getNet]
-    set chosen ""
-    for {set level 1} {$level <= 3 && $chosen eq ""} {incr level} {
+    set candidates {}
+    for {set level 1} {$level <= 3} {incr level} {
       if {[$net getFirstOutput] eq "NULL"} break
       set above [[$net getFirstOutput] getInst]
       set above_input [trim_input $above]
@@ -350,14 +359,24 @@ foreach entry $late {
       if {$loads >= 8} continue
       set gain [expr {$arrival - [trim_arrival [trim_pin "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]]}]
       if {$gain <= 0 || $low - $gain < $window_low + $trim_margin} continue
-      set chosen $net
+      lappend candidates [list $net $gain $level]
     }
+    # The first that brings the sinks inside the window, else the one that gains most
+    set chosen ""
+    foreach candidate $candidates {
+      if {$high - [lindex $candidate 1] <= $window_high - $trim_margin} {
+        set chosen $candidate
+        break
+      }
+    }
+    if {$chosen eq "" && [llength $candidates]} { set chosen [lindex [lsort -real -decreasing -index 1 $candidates] 0] }
     if {$chosen eq ""} break
+    lassign $chosen chosen gain level
     trim_move $leaf_pin_name [$chosen getName]
     dict set driven_leaves [$leaf getName] 1
     trim_shift $behind [expr {-$gain}]
     puts [format "clock trim: feed %s from %s, %d levels up (%.3f ns), %d sinks now %.3f to %.3f ns" [$leaf getName] \
-      [$chosen getName] [expr {$level - 1}] $gain [llength $behind] [expr {$low - $gain}] [expr {$high - $gain}]]
+      [$chosen getName] $level $gain [llength $behind] [expr {$low - $gain}] [expr {$high - $gain}]]
     incr refed
   }
   if {[dict get $trim_sinks $name] > $window_high} {
