@@ -18,7 +18,7 @@ import sys
 ALLOWED_PCT = 60.0
 CLASSES = ["strap", "ring", "via array", "pad connection", "row rail"]
 TITLES = {
-    "strap": "Straps (Metal5, TopMetal1, TopMetal2) and the metal of their via arrays, inside the core",
+    "strap": "Straps, and the metal that via arrays land on, inside the core",
     "ring": "Core ring segments",
     "via array": "Via arrays, by their cuts",
     "pad connection": "Pad connections: straps and via metal between the ring and the supply pads",
