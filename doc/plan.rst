@@ -662,8 +662,24 @@ The clock step of the flow builds the tree in four parts.
    Metal1 to Metal5), reads the constraints again with the tree built, repairs
    setup and hold at the slow and fast corners, balances the branches a second
    time, because the repair moves them, and repairs again.
+#. ``flow/clock_leaves.tcl``, before the repair, moves the pad's first buffer to
+   the core edge, splits nets over the fanout limit, feeds far clock gates and
+   slow gate outputs from ``sg13g2_buf_16`` buffers beside them, and gives
+   registers far from their leaf a nearer leaf of their branch or a
+   ``sg13g2_buf_8`` leaf of their own.
 #. The ECO stage splits every clock net that drives more than eight pins, the
-   kit's fanout limit, with ``sg13g2_buf_16`` buffers.
+   kit's fanout limit, with ``sg13g2_buf_16`` buffers, and trims the skew on
+   the extracted wires in each of its passes (``flow/clock_trim.tcl``). It
+   takes the densest 0.45 ns window of the sinks' late arrivals at the slow
+   corner as the target: early leaves get ``sg13g2_buf_2`` delay cells ahead of
+   them; late sinks lose a balancing cell above them where every sink behind it
+   stays in the window; a late leaf whose long feed arrives slow gets a
+   ``sg13g2_buf_16`` beside its feed, and one that is still late takes its
+   input from a net up to three buffers higher on its branch. Where an SRAM's
+   read path misses, its clock branch loses balancing cells and its ``dout``
+   registers' leaves gain delay cells, each only as far as the window allows.
+   The window keeps the skew under the 0.6 ns limit with 0.15 ns for the
+   difference between the flow's extraction and sign-off's.
 
 You can read the insertion delay and skew of each stage with ``make cts``,
 ``make route`` and ``make eco``, which print them for the slow and fast

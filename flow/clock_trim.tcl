@@ -61,24 +61,33 @@ proc trim_insert {cell pins name location} {
 proc trim_move {pin net} {
   lappend ::trim_later [list move $pin $net]
 }
+# Pins move last, and the parasitics are estimated and read again after them: a pin moved
+# by disconnect_pin and connect_pin leaves its nets' parasitics invalid, and the next
+# insert_buffer stopped with EST-0104 (run closure-3, third pass).
 proc trim_apply {} {
   set done 0
-  foreach edit $::trim_later {
-    switch [lindex $edit 0] {
-      insert {
+  set moved 0
+  foreach kind {insert move} {
+    foreach edit $::trim_later {
+      if {[lindex $edit 0] ne $kind} continue
+      if {$kind eq "insert"} {
         lassign $edit kind cell pins name location
         set objects [lmap pin $pins { trim_pin $pin }]
         insert_buffer -buffer_cell $cell -load_pins $objects -buffer_name $name -net_name ${name}_net -location $location
-      }
-      move {
+      } else {
         lassign $edit kind pin net
         set object [trim_pin $pin]
         set old [[sta::sta_to_db_pin $object] getNet]
         disconnect_pin [$old getName] $object
         connect_pin $net $object
+        incr moved
       }
+      incr done
     }
-    incr done
+  }
+  if {$moved} {
+    set ::trim_dirty 1
+    trim_refresh
   }
   puts "clock trim: made $done edits of the trim"
 }

@@ -119,11 +119,13 @@ define eco_pass
 	  $(ROUTING_LAYERS) openroad -threads $(FLOW_THREADS) -no_init -exit flow/eco.tcl 2>&1 | tee $(ECO_LOGS)/6_0_$(1).log; \
 	  test $${PIPESTATUS[0]} -eq 0
 endef
+# ECO_START=2 or 3 starts again at that pass, on the database that the pass before wrote.
+ECO_START ?= 1
 eco: finish
 	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS)
 	cp $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/mem.json $(FLOW_RESULTS)/clock_period.txt $(ECO_RESULTS)/
-	$(call eco_pass,eco1,$(FLOW_RESULTS)/6_final.odb)
-	$(call eco_pass,eco2,$(ECO_RESULTS)/6_1_eco1.odb)
+	$(if $(filter 1,$(ECO_START)),$(call eco_pass,eco1,$(FLOW_RESULTS)/6_final.odb))
+	$(if $(filter 1 2,$(ECO_START)),$(call eco_pass,eco2,$(ECO_RESULTS)/6_1_eco1.odb))
 	$(call eco_pass,eco3,$(ECO_RESULTS)/6_1_eco2.odb)
 	TRUNK_INPUT=$(ECO_RESULTS)/6_1_eco3.odb TRUNK_OUTPUT=$(ECO_RESULTS)/6_1_fill.odb TRUNK_REPORTS=$(ECO_REPORTS) \
 	  $(ROUTING_LAYERS) openroad -threads $(FLOW_THREADS) -no_init -exit flow/trunk_widen.tcl 2>&1 | tee $(ECO_LOGS)/6_0_trunk.log; \
