@@ -269,8 +269,10 @@ set undriven {}
 set left_late {}
 set late [lsort -real -decreasing -index 1 [lmap {name arrival} $trim_sinks { list $name $arrival }]]
 foreach entry $late {
-  lassign $entry name
-  if {[dict get $trim_sinks $name] <= $window_high} break
+  lassign $entry name arrival
+  if {$arrival <= $window_high} break
+  # A sink that an edit above it has already brought into the window is done
+  if {[dict get $trim_sinks $name] <= $window_high} continue
   set iterm [[$block findInst [file dirname $name]] findITerm [file tail $name]]
   set tried {}
   while {[dict get $trim_sinks $name] > $window_high - $trim_margin} {
