@@ -266,6 +266,7 @@ set refed 0
 set driven 0
 set driven_leaves {}
 set undriven {}
+set trim_moved {}
 set left_late {}
 set late [lsort -real -decreasing -index 1 [lmap {name arrival} $trim_sinks { list $name $arrival }]]
 foreach entry $late {
@@ -365,7 +366,8 @@ foreach entry $late {
       set net [$above_input getNet]
       set driver [$net getFirstOutput]
       if {$driver eq "NULL"} break
-      set loads 0
+      # Count the leaves that this pass has already moved onto the net
+      set loads [expr {[dict exists $trim_moved [$net getName]] ? [dict get $trim_moved [$net getName]] : 0}]
       foreach other [$net getITerms] { if {[$other isInputSignal]} { incr loads } }
       if {$loads >= 8} continue
       set gain [expr {$arrival - [trim_arrival [trim_pin "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]]}]
@@ -384,6 +386,7 @@ foreach entry $late {
     if {$chosen eq ""} break
     lassign $chosen chosen gain level
     trim_move $leaf_pin_name [$chosen getName]
+    dict incr trim_moved [$chosen getName]
     dict set driven_leaves [$leaf getName] 1
     trim_shift $behind [expr {-$gain}]
     puts [format "clock trim: feed %s from %s, %d levels up (%.3f ns), %d sinks now %.3f to %.3f ns" [$leaf getName] \
