@@ -684,9 +684,10 @@ The clock step of the flow builds the tree in four parts.
 You can read the insertion delay and skew of each stage with ``make cts``,
 ``make route`` and ``make eco``, which print them for the slow and fast
 corners (``flow/clock_report.tcl``), and on the final layout with
-``check-clock``, which reads the sign-off run's parasitics. Run ``final`` gave:
+``check-clock``, which reads the sign-off run's parasitics. Run ``closure-3``
+gave:
 
-.. list-table:: Tree of run final, slow corner
+.. list-table:: Tree of run closure-3, slow corner
    :header-rows: 1
 
    * - Stage
@@ -695,16 +696,26 @@ corners (``flow/clock_report.tcl``), and on the final layout with
      - Skew
    * - Clock step
      - placement estimate
-     - 3.777 ns
-     - 0.517 ns
+     - 3.446 ns
+     - 0.535 ns
+   * - Detailed route, before the ECO
+     - the flow's extraction
+     - 3.455 ns
+     - 0.888 ns
+   * - After the three ECO passes
+     - the flow's extraction
+     - 3.300 ns
+     - 0.626 ns
    * - After the ECO (``check-clock``)
      - sign-off extraction
-     - 3.706 ns
-     - 0.653 ns
+     - 3.300 ns
+     - 0.626 ns
 
-Both miss their limits. The latest sinks are BANK1's output registers, which
-stand along 860 um of their channel behind one ``sg13g2_slgcp_1`` and two
-buffer levels; the earliest are FFT registers at 3.05 ns.
+The clock step's estimate misses far registers: on the routed tree they came
+as late as 3.455 ns through their long feed wires, 0.4 ns after the window of
+0.45 ns that held 98% of the sinks (first ECO pass of run closure-3). The ECO's
+trim brings most of them back on the extracted wires; BANK2's dout registers
+stay latest (runs/closure-3.rst).
 
 Test
 ----

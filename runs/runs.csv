@@ -52,3 +52,8 @@ closure-2,eco pass 1,-0.257,-0.3,-0.041,0,0,
 closure-2,eco pass 2,0.149,0.0,0.073,0,0,
 closure-2,sign-off,-0.327,-6.3,0.054,,12336,840597
 eco2-preview,sign-off partial,-0.587,,0.046,,,
+closure-3,detailed route,-2.519,-35.9,-0.092,0,0,
+closure-3,eco pass 1,-0.276,-1.3,-0.012,0,,
+closure-3,eco pass 2,-0.045,-0.0,-0.012,0,,
+closure-3,eco pass 3,-0.077,-0.1,0.058,0,,
+closure-3,sign-off,-0.077,-0.1,0.063,,0,853080

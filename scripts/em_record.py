@@ -8,8 +8,8 @@
 # of that limit, against the requirement's 60%.
 #
 # Classes: a cut of a via array is a via array; a follow-pin is a row rail; a ring
-# segment is the ring; a strap or via metal outside the core area, between the ring
-# and the pads, is a pad connection; other straps and via metal are straps.
+# segment is the ring; a strap or via metal beyond the ring's outer edge, between the
+# ring and the pads, is a pad connection; other straps and via metal are straps.
 
 import argparse
 import re
@@ -18,7 +18,7 @@ import sys
 ALLOWED_PCT = 60.0
 CLASSES = ["strap", "ring", "via array", "pad connection", "row rail"]
 TITLES = {
-    "strap": "Straps, and the metal that via arrays land on, inside the core",
+    "strap": "Straps, and the metal that via arrays land on, inside the ring",
     "ring": "Core ring segments",
     "via array": "Via arrays, by their cuts",
     "pad connection": "Pad connections: straps and via metal between the ring and the supply pads",
@@ -52,8 +52,20 @@ if columns != ["layer", "kind", "size", "current_mA", "limit_mA", "used_pct", "l
     fail(f"unexpected columns in {arguments.table}: {lines[1]}")
 
 
-def inside_core(x, y):
-    return core[0] <= x <= core[2] and core[1] <= y <= core[3]
+# The ring's outer edge: a strap or via metal beyond it joins the ring to a pad
+ring_points = []
+for line in lines[2:]:
+    fields = line.split("\t")
+    if len(fields) == 8 and fields[1] == "ring":
+        ring_points += [(float(x), float(y)) for x, y in re.findall(r"\(([-0-9.]+) ([-0-9.]+)\)", fields[6])]
+if not ring_points:
+    fail(f"no ring element in {arguments.table}")
+ring = (min(x for x, _ in ring_points), min(y for _, y in ring_points),
+        max(x for x, _ in ring_points), max(y for _, y in ring_points))
+
+
+def inside_ring(x, y):
+    return ring[0] <= x <= ring[2] and ring[1] <= y <= ring[3]
 
 
 elements = {name: [] for name in CLASSES}
@@ -80,7 +92,7 @@ for number, line in enumerate(lines[2:], start=3):
     elif kind in ("stripe", "via metal"):
         if not points:
             fail(f"unread place on line {number}: {label}")
-        name = "strap" if all(inside_core(x, y) for x, y in points) else "pad connection"
+        name = "strap" if all(inside_ring(x, y) for x, y in points) else "pad connection"
     else:
         fail(f"unknown element kind '{kind}' on line {number}")
     place = " to ".join(f"({x:.2f}, {y:.2f})" for x, y in points[:2])
