@@ -67,6 +67,7 @@ proc trim_move {pin net} {
 proc trim_apply {} {
   set done 0
   set moved 0
+  set left {}
   foreach kind {insert move} {
     foreach edit $::trim_later {
       if {[lindex $edit 0] ne $kind} continue
@@ -78,6 +79,7 @@ proc trim_apply {} {
         lassign $edit kind pin net
         set object [trim_pin $pin]
         set old [[sta::sta_to_db_pin $object] getNet]
+        lappend left [$old getName]
         disconnect_pin [$old getName] $object
         connect_pin $net $object
         incr moved
@@ -86,6 +88,28 @@ proc trim_apply {} {
     }
   }
   if {$moved} {
+    set ::trim_dirty 1
+    trim_refresh
+  }
+  # A buffer whose every leaf moved away drives nothing now: run closure-3's last pass
+  # left five, which check-clock found without parasitics. remove_buffers merges the
+  # two nets' global routes and stopped with GRT-0703 here, so the cell and its empty
+  # net are deleted from the database.
+  set removed 0
+  foreach name [lsort -unique $left] {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net eq "NULL"} continue
+    set loads 0
+    foreach iterm [$net getITerms] { if {[$iterm isInputSignal]} { incr loads } }
+    set driver [$net getFirstOutput]
+    if {$loads > 0 || $driver eq "NULL" || ![regexp {^sg13g2_buf_} [[[$driver getInst] getMaster] getName]]} continue
+    set buffer [[$driver getInst] getName]
+    odb::dbInst_destroy [$driver getInst]
+    odb::dbNet_destroy $net
+    puts "clock trim: removed $buffer, which drives no load after the moves"
+    incr removed
+  }
+  if {$removed} {
     set ::trim_dirty 1
     trim_refresh
   }

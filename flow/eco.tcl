@@ -127,7 +127,8 @@ foreach line [split $violators \n] {
   set driver [$db_net getFirstOutput]
   if {$driver eq "NULL" || [string match sg13g2_IOPad* [[[$driver getInst] getMaster] getName]]} continue
   if {[$db_pin isInputSignal] && [[[$db_pin getInst] getMaster] getType] eq "BLOCK"} {
-    dict set sram_inputs [$db_net getName] "[[$db_pin getInst] getName]/[[$db_pin getMTerm] getName]" $db_pin
+    dict set sram_inputs [list [$db_net getName] [[$db_pin getInst] getName]] \
+      "[[$db_pin getInst] getName]/[[$db_pin getMTerm] getName]" $db_pin
   } else {
     dict set long_nets [$db_net getName] $db_net
   }
@@ -137,8 +138,8 @@ foreach line [split $violators \n] {
 dict for {name db_net} $long_nets {
   if {[$db_net getWire] ne "NULL"} { odb::dbWire_destroy [$db_net getWire] }
 }
-dict for {name pins} $sram_inputs {
-  set db_net [$block findNet $name]
+dict for {key pins} $sram_inputs {
+  set db_net [$block findNet [lindex $key 0]]
   if {[$db_net getWire] ne "NULL"} { odb::dbWire_destroy [$db_net getWire] }
 }
 
@@ -199,9 +200,12 @@ foreach net [$block getNets] {
 }
 puts "split clock nets with $split buffers"
 
-# Drive slow SRAM inputs from a buffer beside them
+# Drive slow SRAM inputs from a buffer beside them, one for each SRAM of a net
+# In run closure-3 one net fed A_DIN[1] and A_DIN[33] of both BANK0 and BANK1, and a
+# single buffer at the centre of the four pins, between the two SRAMs, left them at
+# up to 1.004 ns against 0.595 ns.
 set loaded 0
-dict for {name pins} $sram_inputs {
+dict for {key pins} $sram_inputs {
   set sum_x 0
   set sum_y 0
   set objects {}
@@ -216,7 +220,7 @@ dict for {name pins} $sram_inputs {
     -location [list [expr {$sum_x / $count / $dbu}] [expr {$sum_y / $count / $dbu}]]
   incr loaded
 }
-puts "drove slow SRAM inputs of $loaded nets from a buffer beside them"
+puts "drove slow SRAM inputs from $loaded buffers beside them, one for each SRAM of a net"
 
 # Drive the long nets found above
 set driven 0
