@@ -297,9 +297,12 @@ Open items and causes
 - Setup: one endpoint, -0.077 ns. Each ECO pass reroutes its repairs and loses
   about 0.2 ns on this path; the fourth-pass trial met it (+0.048 ns).
 - Slew at SRAM inputs: a net that feeds two SRAMs across their channel needs a
-  buffer beside each SRAM, not one at the centre of all its slow pins.
+  buffer beside each SRAM, not one at the centre of all its slow pins. Commit
+  9cace85 places one for each SRAM of a net; tried on this run's second-pass
+  database up to the ECO's insertions (51 buffers), not through a full pass.
 - Skew 0.626 ns: BANK2's dout branch; and the last pass must remove the buffers
-  that its own moves leave without loads.
+  that its own moves leave without loads. Commit 9cace85 deletes them right
+  after the moves (2 on the same trial database); not through a full pass.
 - ``top_layer``: a 'tool:' row; check-top-layer stands in.
 
 Not checked here: the fourth-pass trial's database was not signed off; the
