@@ -26,7 +26,7 @@ The filled GDS of run final is in runs/final_layout.png.
 The design is not signed off. The last whole run, closure-3, rebuilt every
 stage from a clean checkout with an empty build folder and ran sign-off and the
 project checks on its result (record runs/closure-3.rst). Sign-off ended
-`SIGNOFF FAIL`: 24 checks pass, among them DRC, LVS, antenna, parasitics, equivalence, gate-level simulation with the BIST test, mutants, power (24.27 mW) and IR drop (VDD 0.29%); routing, slack and electrical are open on their pending rows; clocks failed only because its pending row was stale: every item of the check passed Each open item stands in signoff/pending with its
+`SIGNOFF FAIL`: 24 checks pass, among them DRC, LVS, antenna, parasitics, equivalence, gate-level simulation with the BIST test, mutants, power (24.27 mW) and IR drop (VDD 0.29%); routing, slack and electrical are open on their pending rows; clocks failed only because its pending row was stale: every item of the check passed. Each open item stands in signoff/pending with its
 figure and cause:
 
 - Setup misses by 0.077 ns at the slow corner on one endpoint, the FFT's input
@@ -39,7 +39,8 @@ figure and cause:
   to 54 fF over their capacitance limit (6 and 1 at the typical corner, 2 and 0 at the fast one); no fanout is over. The worst net feeds
   `A_DIN[1]` and `A_DIN[33]` of both BANK0 and BANK1; the third ECO pass gave it
   one buffer at the centre of those four pins, between the two SRAMs, and
-  their slew stayed over.
+  their slew stayed over. The ECO now places one buffer for each SRAM of such a
+  net (commit 9cace85, not yet through a full run).
 - Routing: `top_layer` is a row of the tool (it counts the 44 signal ports as
   nets on TopMetal2, because each port's only pin is its bond pad);
   check-top-layer stands in and passes.
@@ -55,7 +56,8 @@ check-top-layer, power-windows (17 windows), scan-shift-sim, reset-xcheck and
 bist-netlist pass (check-em on its second start; its first began before sign-off had written the grid currents, runs/closure-3.rst). check-clock fails: skew 0.626 ns against 0.6 ns at the slow corner
 (insertion 3.300 ns), with BANK2's dout registers latest, and 5 clock nets
 without parasitics, the feed buffers that the ECO's last pass left without
-loads when it fed their leaves from higher up.
+loads when it fed their leaves from higher up; the trim now deletes such
+buffers at once (commit 9cace85, not yet through a full run).
 
 IR drop and supply electromigration, the headline, meet their limits with wide
 margins: sign-off's IR check passes, and over all 17 power windows the worst
