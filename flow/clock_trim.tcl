@@ -28,6 +28,9 @@ set trim_margin 0.02
 # A sg13g2_buf_2 with one load at the slow corner: the balancing cells of run closure-2
 # took 0.10 to 0.16 ns each.
 set trim_stage 0.11
+# A feed buffer (sg13g2_buf_16) that drives up to eight leaf buffers a few hundred um
+# away, estimated
+set trim_feed_stage 0.12
 set trim_balance {clock_delay* clock_leaf_delay* clock_trim[0-9]*}
 # A feed driver of an earlier pass may be taken out again where its sinks stay late: in
 # run closure-3's first pass it made one far register 0.13 ns later.
@@ -68,13 +71,39 @@ proc trim_apply {} {
   set done 0
   set moved 0
   set left {}
-  foreach kind {insert move} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  foreach kind {insert feed move} {
     foreach edit $::trim_later {
       if {[lindex $edit 0] ne $kind} continue
       if {$kind eq "insert"} {
         lassign $edit kind cell pins name location
         set objects [lmap pin $pins { trim_pin $pin }]
         insert_buffer -buffer_cell $cell -load_pins $objects -buffer_name $name -net_name ${name}_net -location $location
+      } elseif {$kind eq "feed"} {
+        # A feed buffer on a higher net of the tree, at the centre of the leaves that move to it
+        lassign $edit kind name parent
+        set sum_x 0
+        set sum_y 0
+        set count 0
+        foreach other $::trim_later {
+          if {[lindex $other 0] ne "move" || [lindex $other 2] ne "${name}_net"} continue
+          lassign [[[sta::sta_to_db_pin [trim_pin [lindex $other 1]]] getInst] getLocation] x y
+          incr sum_x $x
+          incr sum_y $y
+          incr count
+        }
+        if {$count == 0} { error "clock trim: feed buffer $name has no leaves" }
+        set inst [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] $name]
+        set net [odb::dbNet_create $block ${name}_net]
+        $net setSigType CLOCK
+        [$inst findITerm A] connect [$block findNet $parent]
+        [$inst findITerm X] connect $net
+        $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+        $inst setPlacementStatus PLACED
+        puts [format "clock trim: feed buffer %s on %s at (%.1f, %.1f) um for %d leaves" $name $parent \
+          [expr {$sum_x / $count / double($dbu)}] [expr {$sum_y / $count / double($dbu)}] $count]
+        set ::trim_dirty 1
       } else {
         lassign $edit kind pin net
         set object [trim_pin $pin]
@@ -291,6 +320,8 @@ set driven 0
 set driven_leaves {}
 set undriven {}
 set trim_moved {}
+set trim_feeds {}
+set trim_feed_count 0
 set left_late {}
 set late [lsort -real -decreasing -index 1 [lmap {name arrival} $trim_sinks { list $name $arrival }]]
 foreach entry $late {
@@ -371,7 +402,11 @@ foreach entry $late {
     # behind the leaf above the window's start, the first that brings them inside the
     # window takes the leaf's input, else the one that gains most. The gain is the
     # arrival at the leaf's input less that at the new net's driver; the longer wire
-    # to the new net shows in the next pass.
+    # to the new net shows in the next pass. A net keeps its last free place for a
+    # feed buffer of its own, which takes up to eight leaves: in the fourth-pass trial on
+    # run closure-3, six of BANK2's dout leaves filled the gate's drive net two levels
+    # up, and the other five, with 20 registers 0.09 to 0.12 ns past the window, had
+    # nowhere to go.
     set leaf [[[$iterm getNet] getFirstOutput] getInst]
     set leaf_input [trim_input $leaf]
     if {$leaf_input eq "NULL" || [dict exists $tried "feed:[$leaf getName]"]} break
@@ -390,13 +425,24 @@ foreach entry $late {
       set net [$above_input getNet]
       set driver [$net getFirstOutput]
       if {$driver eq "NULL"} break
-      # Count the leaves that this pass has already moved onto the net
+      # Count the leaves and feed buffers that this pass has already put on the net
       set loads [expr {[dict exists $trim_moved [$net getName]] ? [dict get $trim_moved [$net getName]] : 0}]
       foreach other [$net getITerms] { if {[$other isInputSignal]} { incr loads } }
-      if {$loads >= 8} continue
       set gain [expr {$arrival - [trim_arrival [trim_pin "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]]}]
-      if {$gain <= 0 || $low - $gain < $window_low + $trim_margin} continue
-      lappend candidates [list $net $gain $level]
+      if {$gain <= 0} continue
+      # A leaf is hung on the net itself while two places stay free, then on a feed
+      # buffer that this pass hangs on the net, which costs a stage of its own
+      set feed_gain [expr {$gain - $trim_feed_stage}]
+      if {$loads < 7 && $low - $gain >= $window_low + $trim_margin} {
+        lappend candidates [list [$net getName] $gain $level direct]
+      } elseif {[dict exists $trim_feeds [$net getName]]} {
+        lassign [dict get $trim_feeds [$net getName]] feed_net feed_count
+        if {$feed_count < 8 && $feed_gain > 0 && $low - $feed_gain >= $window_low + $trim_margin} {
+          lappend candidates [list $feed_net $feed_gain $level join]
+        }
+      } elseif {$loads < 8 && $feed_gain > 0 && $low - $feed_gain >= $window_low + $trim_margin} {
+        lappend candidates [list [$net getName] $feed_gain $level feed]
+      }
     }
     # The first that brings the sinks inside the window, else the one that gains most
     set chosen ""
@@ -408,13 +454,29 @@ foreach entry $late {
     }
     if {$chosen eq "" && [llength $candidates]} { set chosen [lindex [lsort -real -decreasing -index 1 $candidates] 0] }
     if {$chosen eq ""} break
-    lassign $chosen chosen gain level
-    trim_move $leaf_pin_name [$chosen getName]
-    dict incr trim_moved [$chosen getName]
+    lassign $chosen chosen gain level kind
+    if {$kind eq "feed"} {
+      # A sg13g2_buf_16 on the net, placed at the centre of its leaves by trim_apply
+      set feed_name "clock_trim_feed_$::env(ECO_PASS)_[incr trim_feed_count]"
+      lappend trim_later [list feed $feed_name $chosen]
+      dict incr trim_moved $chosen
+      dict set trim_feeds $chosen [list ${feed_name}_net 0]
+      puts [format "clock trim: hang feed buffer %s on %s" $feed_name $chosen]
+      set chosen ${feed_name}_net
+      set kind join
+    }
+    if {$kind eq "join"} {
+      dict for {parent entry} $trim_feeds {
+        if {[lindex $entry 0] eq $chosen} { dict set trim_feeds $parent [list $chosen [expr {[lindex $entry 1] + 1}]] }
+      }
+    } else {
+      dict incr trim_moved $chosen
+    }
+    trim_move $leaf_pin_name $chosen
     dict set driven_leaves [$leaf getName] 1
     trim_shift $behind [expr {-$gain}]
     puts [format "clock trim: feed %s from %s, %d levels up (%.3f ns), %d sinks now %.3f to %.3f ns" [$leaf getName] \
-      [$chosen getName] $level $gain [llength $behind] [expr {$low - $gain}] [expr {$high - $gain}]]
+      $chosen $level $gain [llength $behind] [expr {$low - $gain}] [expr {$high - $gain}]]
     incr refed
   }
   if {[dict get $trim_sinks $name] > $window_high} {
@@ -593,6 +655,14 @@ puts "clock trim: took the wires off [unwire_changed $block $before] nets whose 
 # and off the nets that trim_apply will change
 set unwired 0
 foreach edit $trim_later {
+  if {[lindex $edit 0] eq "feed"} {
+    set net [$block findNet [lindex $edit 2]]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr unwired
+    }
+    continue
+  }
   set pins [lindex $edit 2]
   if {[lindex $edit 0] eq "move"} { set pins [list [lindex $edit 1]] }
   set nets {}

@@ -240,7 +240,14 @@ dict for {name db_net} $long_nets {
 }
 puts "drove $driven long routed nets from a buffer beside their driver"
 
-repair_design -verbose
+# Repair with a margin and without sg13g2_buf_1
+# A net that the repair makes is estimated from its Steiner tree until the next pass
+# extracts it. In the fourth-pass trial on run closure-3 the repair's own buffers were
+# the last misses: sg13g2_buf_1 fanout buffers whose routed nets to BANK0 and BANK1 ran
+# 750 um and more (fanout13414 at 0.44 pF against 0.30 pF, 2.8 ns of slew behind it).
+set_dont_use [get_lib_cells sg13g2_buf_1]
+repair_design -verbose -slew_margin 10 -cap_margin 10
+unset_dont_use [get_lib_cells sg13g2_buf_1]
 source flow/removal_repair.tcl
 # Without buffer removal: its move merges two nets' global routes, and on a net that
 # the ECO had just buffered or taken the wire off it stopped with GRT-0703 (no route

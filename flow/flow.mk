@@ -111,7 +111,8 @@ ECO_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/acq_chip/$(ECO_VARIANT)
 ECO_LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/acq_chip/$(ECO_VARIANT)
 # Each later pass repairs what the reroute of the one before moved, on its extraction,
 # and sees the clock trim's new drivers extracted; a third pass was added once the
-# ECO reached bus nets (run closure-3).
+# ECO reached bus nets (run closure-3), and a fourth, whose trial on run closure-3's
+# third pass met setup (+0.048 ns against -0.077 ns after three).
 define eco_pass
 	ECO_PASS=$(1) ECO_DB=$(2) ECO_OUTPUT=$(ECO_RESULTS) FLOW_REPORTS=$(ECO_REPORTS) \
 	  RCX_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules \
@@ -119,15 +120,17 @@ define eco_pass
 	  $(ROUTING_LAYERS) openroad -threads $(FLOW_THREADS) -no_init -exit flow/eco.tcl 2>&1 | tee $(ECO_LOGS)/6_0_$(1).log; \
 	  test $${PIPESTATUS[0]} -eq 0
 endef
-# ECO_START=2 or 3 starts again at that pass, on the database that the pass before wrote.
+ECO_LAST = $(ECO_RESULTS)/6_1_eco4.odb
+# ECO_START=2, 3 or 4 starts again at that pass, on the database that the pass before wrote.
 ECO_START ?= 1
 eco: finish
 	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS)
 	cp $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/mem.json $(FLOW_RESULTS)/clock_period.txt $(ECO_RESULTS)/
 	$(if $(filter 1,$(ECO_START)),$(call eco_pass,eco1,$(FLOW_RESULTS)/6_final.odb))
 	$(if $(filter 1 2,$(ECO_START)),$(call eco_pass,eco2,$(ECO_RESULTS)/6_1_eco1.odb))
-	$(call eco_pass,eco3,$(ECO_RESULTS)/6_1_eco2.odb)
-	TRUNK_INPUT=$(ECO_RESULTS)/6_1_eco3.odb TRUNK_OUTPUT=$(ECO_RESULTS)/6_1_fill.odb TRUNK_REPORTS=$(ECO_REPORTS) \
+	$(if $(filter 1 2 3,$(ECO_START)),$(call eco_pass,eco3,$(ECO_RESULTS)/6_1_eco2.odb))
+	$(call eco_pass,eco4,$(ECO_RESULTS)/6_1_eco3.odb)
+	TRUNK_INPUT=$(ECO_LAST) TRUNK_OUTPUT=$(ECO_RESULTS)/6_1_fill.odb TRUNK_REPORTS=$(ECO_REPORTS) \
 	  $(ROUTING_LAYERS) openroad -threads $(FLOW_THREADS) -no_init -exit flow/trunk_widen.tcl 2>&1 | tee $(ECO_LOGS)/6_0_trunk.log; \
 	  test $${PIPESTATUS[0]} -eq 0
 	OPENS_ODB=$(ECO_RESULTS)/6_1_fill.odb openroad -no_init -exit flow/check_opens.tcl 2>&1 | tee $(ECO_LOGS)/6_0_opens.log; \
@@ -141,7 +144,7 @@ eco: finish
 
 # Widen the clk_core trunk's pin accesses on the routed ECO database, alone
 trunk-widen:
-	TRUNK_INPUT=$(ECO_RESULTS)/6_1_eco3.odb TRUNK_OUTPUT=$(ECO_RESULTS)/6_1_trunk.odb TRUNK_REPORTS=$(ECO_REPORTS) \
+	TRUNK_INPUT=$(ECO_LAST) TRUNK_OUTPUT=$(ECO_RESULTS)/6_1_trunk.odb TRUNK_REPORTS=$(ECO_REPORTS) \
 	  $(ROUTING_LAYERS) openroad -threads $(FLOW_THREADS) -no_init -exit flow/trunk_widen.tcl
 
 # Draw the final GDS for the run records
