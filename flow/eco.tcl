@@ -113,6 +113,14 @@ source flow/clock_trim.tcl
 # pass of run closure-3, 159 of the 194 pins over their slew limit in the flow's report
 # were SRAM inputs, most of them A_DIN of BANK0 to BANK3 and the BIST address bus, at the
 # end of nets whose driver that pass had made strong.
+# The timer pin of a database pin (the timer escapes a bus bit's brackets)
+proc pin_of {iterm} {
+  set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] != 1} { set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]] }
+  if {[llength $pin] != 1} { error "load $name not found" }
+  return $pin
+}
 with_output_to_variable violators { report_check_types -max_slew -max_capacitance -violators }
 set long_nets [dict create]
 set sram_inputs [dict create]
@@ -127,12 +135,35 @@ foreach line [split $violators \n] {
   set driver [$db_net getFirstOutput]
   if {$driver eq "NULL" || [string match sg13g2_IOPad* [[[$driver getInst] getMaster] getName]]} continue
   if {[$db_pin isInputSignal] && [[[$db_pin getInst] getMaster] getType] eq "BLOCK"} {
-    dict set sram_inputs [list [$db_net getName] [[$db_pin getInst] getName]] \
-      "[[$db_pin getInst] getName]/[[$db_pin getMTerm] getName]" $db_pin
+    set pin_name "[[$db_pin getInst] getName]/[[$db_pin getMTerm] getName]"
+    dict set sram_inputs [list [$db_net getName] $pin_name] $pin_name $db_pin
   } else {
     dict set long_nets [$db_net getName] $db_net
   }
 }
+# SRAM inputs within 10% of the limit are taken too: after the fourth-pass trial on run
+# closure-3, the last slew misses were SRAM inputs at 0.60 to 0.62 ns that the pass before
+# had left just inside the limit. The limit is the SRAM views' max_transition.
+set sram_slew_limit 0.5952
+set near 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "BLOCK"} continue
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    set db_net [$iterm getNet]
+    if {[$db_net getSigType] ne "SIGNAL" || [llength [$db_net getBTerms]]} continue
+    set driver [$db_net getFirstOutput]
+    if {$driver eq "NULL" || [string match sg13g2_IOPad* [[[$driver getInst] getMaster] getName]]} continue
+    set pin_name "[$inst getName]/[[$iterm getMTerm] getName]"
+    set key [list [$db_net getName] $pin_name]
+    if {[dict exists $sram_inputs $key]} continue
+    set slew [get_property [pin_of $iterm] slew_max]
+    if {![string is double -strict $slew] || $slew <= 0.9 * $sram_slew_limit} continue
+    dict set sram_inputs $key $pin_name $iterm
+    incr near
+  }
+}
+puts "found $near SRAM inputs within 10% of their slew limit"
 # Their wires go before the incremental global route starts, as every net changed ahead
 # of it does.
 dict for {name db_net} $long_nets {
@@ -161,13 +192,6 @@ trim_apply
 # The tree builder leaves the roots of some small trees above it (bist_clk 32 and
 # spi_sclk 16 loads in run closure). Each group of loads, taken in order of x, gets a
 # sg13g2_buf_16 at its centre.
-proc pin_of {iterm} {
-  set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  set pin [get_pins -quiet $name]
-  if {[llength $pin] != 1} { set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]] }
-  if {[llength $pin] != 1} { error "load $name not found" }
-  return $pin
-}
 set split 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} continue
@@ -200,10 +224,12 @@ foreach net [$block getNets] {
 }
 puts "split clock nets with $split buffers"
 
-# Drive slow SRAM inputs from a buffer beside them, one for each SRAM of a net
+# Drive slow SRAM inputs from a buffer beside each pin
 # In run closure-3 one net fed A_DIN[1] and A_DIN[33] of both BANK0 and BANK1, and a
 # single buffer at the centre of the four pins, between the two SRAMs, left them at
-# up to 1.004 ns against 0.595 ns.
+# up to 1.004 ns against 0.595 ns. In the fourth-pass trial on closure-3, a buffer for
+# each SRAM of a net, at the centre of A_DIN[16] and A_DIN[48] of BANK1, half the
+# macro's width apart, still left both at 0.60 ns.
 set loaded 0
 dict for {key pins} $sram_inputs {
   set sum_x 0
@@ -220,7 +246,7 @@ dict for {key pins} $sram_inputs {
     -location [list [expr {$sum_x / $count / $dbu}] [expr {$sum_y / $count / $dbu}]]
   incr loaded
 }
-puts "drove slow SRAM inputs from $loaded buffers beside them, one for each SRAM of a net"
+puts "drove slow SRAM inputs from $loaded buffers beside them, one for each pin"
 
 # Drive the long nets found above
 set driven 0
