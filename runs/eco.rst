@@ -168,6 +168,44 @@ late leaf take its input up to three buffers higher. The long-net drivers took
 the timer's name, which escapes a bus bit's brackets, and passed over every bus
 net.
 
+Trials on run closure-3's third pass
+------------------------------------
+
+Both ran ``flow/eco.tcl`` without its extraction session, reading the
+extraction that the fourth-pass trial of runs/closure-3.rst had written of
+closure-3's third-pass database, on 4 threads beside other runs, with results
+in folders of their own.
+
+Commit 7ced3a4 (feed buffer in the trim; ``repair_design`` with 10% slew and
+capacitance margins and without ``sg13g2_buf_1``), a whole pass. The trim moved
+five of BANK2's dout leaves onto the gate's drive net, which then held seven
+loads, and hung a ``sg13g2_buf_16`` (``clock_trim_feed_eco4_1``, placed at
+1830, 930 um, the centre of its leaves) on the last place for the other six.
+It estimated the moved sinks at 2.86 to 2.89 ns; the extraction put them at
+3.17 to 3.18 ns, since the new net runs about 500 um from the gate's driver.
+The repair at 10% margin found 34 slew, 3 fanout and 54 capacitance pins and
+put in 18 buffers. By the flow's extraction at the slow corner's 1.12 times
+the capacitance::
+
+   eco4_before slow slow: WNS -0.077 ns, TNS -0.1 ns, hold WNS 0.058 ns
+   eco4_repaired slow slow: WNS 0.153 ns, TNS 0.0 ns, hold WNS 0.082 ns
+   eco4_after slow slow: WNS 0.052 ns, TNS 0.0 ns, hold WNS 0.059 ns
+
+Slew was over on 5 pins (``A_BIST_MEN`` of BANK0 at 0.62 ns, ``A_DIN[16]`` and
+``A_DIN[48]`` of BANK1 and ``A_DIN[24]`` of BANK2 and BANK3 at 0.60 ns, against
+0.595 ns), capacitance on 1 (``u_core.u_code.dout[56]`` Q, 0.31 pF against
+0.30 pF) and fanout on 2 outputs whose count includes antenna diodes. The trial
+of commit 8a06009 had left 18, 2 and 1. check-clock, run on the trial's database
+with its slow extraction in place of sign-off's: insertion 3.183 ns, skew 0.498
+ns late and 0.450 ns early (PASS; closure-3 at sign-off: 3.300 and 0.626 ns).
+
+Commit 4ab6dc6 (a buffer beside each slow SRAM input pin; pins within 10% of
+the limit taken too), on the database of the trial above, up to the ECO's
+insertions: 22 SRAM inputs found within 10% of the limit, 27 buffers placed, no
+error. The trim made no edit: its window held 4,807 of 4,831 sinks, and the
+BANK2 dout registers at 3.18 ns had no balancing cell above them and no net
+with room up to three levels higher.
+
 Not checked here
 ----------------
 

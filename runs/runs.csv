@@ -59,3 +59,4 @@ closure-3,eco pass 3,-0.077,-0.1,0.058,0,,
 closure-3,sign-off,-0.077,-0.1,0.063,,0,853080
 trim-trial,eco pass 1 repaired,0.151,0.0,0.080,,,
 eco4-trial,eco pass 4,0.048,0.0,0.061,0,,
+eco4-trial-b,eco pass 4,0.052,0.0,0.059,0,,
