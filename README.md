@@ -147,7 +147,7 @@ judged once on the whole die, with nothing to share out between levels.
 | `make cases` | regenerate the bench cases in tests/cases from the model |
 | `make place` | synthesis, floorplan with pads, macros and grid, global placement |
 | `make cts`, `make route` | the clock tree, then global and detailed routing, each with its clock and slack report |
-| `make eco` | the finish stage with seal ring and fill, then the three ECO passes on the routed database (repair, clock trim, long-net and SRAM-input drivers) and a new GDS; `ECO_START=2` or `3` starts again at that pass |
+| `make eco` | the finish stage with seal ring and fill, then the four ECO passes on the routed database (repair, clock trim, long-net and SRAM-input drivers) and a new GDS; `ECO_START=2`, `3` or `4` starts again at that pass |
 | `make picture` | the layout picture of the final GDS in runs/ |
 | `make unit-picture` | a picture of the routed database before fill, cells coloured by unit and the clk_core trunk drawn |
 | `make signoff` | the whole flow to GDS, then `signoff run` and the project checks |
