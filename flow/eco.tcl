@@ -308,7 +308,7 @@ detailed_route {*}$route_args
 # Repair antennas on the rerouted nets, up to five rounds
 # A margin of 20% keeps a repaired net from failing again after the next route.
 # The repair reroutes its nets globally and takes -allow_congestion as the global route
-# above does: in run closure-4's second pass that route left one Metal3 gcell over, which
+# above does: in run closure-5's second pass that route left one Metal3 gcell over, which
 # the first detailed route took, and the repair's guides without the flag came out marked
 # congested, so that the next detailed_route stopped with DRT-0352.
 set rounds 0
