@@ -271,9 +271,34 @@ puts "drove $driven long routed nets from a buffer beside their driver"
 # extracts it. In the fourth-pass trial on run closure-3 the repair's own buffers were
 # the last misses: sg13g2_buf_1 fanout buffers whose routed nets to BANK0 and BANK1 ran
 # 750 um and more (fanout13414 at 0.44 pF against 0.30 pF, 2.8 ns of slew behind it).
+#
+# Nets over the fanout limit only with their antenna diodes are left out of it: sign-off
+# counts fanout with antenna diodes aside, and the repair counts them. In run closure-5's
+# fourth pass the repair took the eight SRAM-input buffers of each of two long-net
+# drivers, which antenna diodes took over the limit, off their sg13g2_buf_8 behind a
+# sg13g2_buf_2 next to it (fanout13601 and fanout13602), whose routed nets, 1.2 mm
+# long, then read 0.76 and 0.73 pF against 0.60 pF, with 2.65 ns of slew
+# at their loads. Such a net's slew and capacitance misses
+# are taken by the long-net drivers above.
+set diode_fanout {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [$net isSpecial] || [$net isDoNotTouch]} continue
+  set real 0
+  set diodes 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {[string match *antenna* [[[$iterm getInst] getMaster] getName]]} { incr diodes } else { incr real }
+  }
+  if {$diodes && $real <= 8 && $real + $diodes > 8} {
+    $net setDoNotTouch 1
+    lappend diode_fanout $net
+  }
+}
+puts "left [llength $diode_fanout] nets out of repair_design, over the fanout limit only with their antenna diodes"
 set_dont_use [get_lib_cells sg13g2_buf_1]
 repair_design -verbose -slew_margin 10 -cap_margin 10
 unset_dont_use [get_lib_cells sg13g2_buf_1]
+foreach net $diode_fanout { $net setDoNotTouch 0 }
 source flow/removal_repair.tcl
 # Without buffer removal: its move merges two nets' global routes, and on a net that
 # the ECO had just buffered or taken the wire off it stopped with GRT-0703 (no route

@@ -206,6 +206,36 @@ error. The trim made no edit: its window held 4,807 of 4,831 sinks, and the
 BANK2 dout registers at 3.18 ns had no balancing cell above them and no net
 with room up to three levels higher.
 
+Fifth-pass trial on run closure-5
+--------------------------------
+
+Run closure-5's sign-off left 7 slew and 5 capacitance pins over, all behind
+two ``sg13g2_buf_2`` fanout buffers that the fourth pass's ``repair_design``
+had put beside two ``sg13g2_buf_8`` long-net drivers (runs/closure-5.rst). The
+repair counted the antenna diodes on those nets as loads; sign-off sets them
+aside and gave each buffer 8 loads. ``flow/eco.tcl`` with the ECO's fix (nets
+over the fanout limit only with their antenna diodes are marked do-not-touch
+for ``repair_design`` and released after it) ran as pass 5 on the run's
+fourth-pass database, on 4 threads beside sign-off, with its results in a
+folder of its own, from 14:56 to 15:58 UTC::
+
+   eco5_before slow slow: WNS 0.153 ns, TNS 0.0 ns, hold WNS 0.079 ns
+   left 2 nets out of repair_design, over the fanout limit only with their antenna diodes
+   drove 5 long routed nets from a buffer beside their driver
+   [INFO RSZ-0036] Found 43 capacitance violations.
+   [INFO RSZ-0038] Inserted 3 buffers in 43 nets.
+   eco5_repaired slow slow: WNS 0.153 ns, TNS 0.0 ns, hold WNS 0.085 ns
+   rerouting 4 touched nets
+   eco5_after slow slow: WNS 0.111 ns, TNS 0.0 ns, hold WNS 0.085 ns
+
+The repair found no fanout miss, and after the reroute the flow's report had no
+slew and no capacitance pin over (fanout 3, counted with antenna diodes). One
+antenna miss stayed after the five antenna rounds: ``net13608``, a net of the
+pass, at ``eco_load12195/A``, cumulative Metal3 area ratio 263.6 against 200
+(``check_antennas -verbose`` on the trial's database); each round put in two
+more diodes without mending it. Sign-off's antenna check would count it. The
+trial's database was not signed off, and the fix has not run in a full run.
+
 Not checked here
 ----------------
 
