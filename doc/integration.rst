@@ -149,7 +149,7 @@ supply pad. The core grid's IR drop and current density were judged with all
 twelve core pads feeding it.
 
 The core drew 24.27 mW in the combine pass, the peak workload, at the slow
-corner (sign-off power, run ``closure-3``), which is 22.4 mA in each of VDD and
+corner (sign-off power, run ``closure-5``), which is 22.4 mA in each of VDD and
 VSS. The grid is sized for 1.25 times that load (design specification, Power
 grid). The table gives the current of each core supply pad in the combine
 pass. The sign-off IR run reports the current of every grid resistor but not
@@ -160,7 +160,7 @@ currents account for 21.38 mA of VDD (95.4%) and 22.08 mA of VSS (98.6%). The
 rest reaches the pads through the rails of the pad ring, which the current
 files do not tie to one pad.
 
-.. list-table:: Core supply pad currents in the combine pass, derived, run ``closure-3``
+.. list-table:: Core supply pad currents in the combine pass, derived, run ``closure-5``
    :header-rows: 1
 
    * - Pad
@@ -223,12 +223,12 @@ VDD pads have no strap of their own and reach the ring through the pad ring's
 rails. The I/O supply current was not analysed, because sign-off leaves the
 pads' own current out.
 
-The static drop at the combine pass was 3.11 mV (0.29%) on VDD and 2.28 mV
+The static drop at the combine pass was 3.12 mV (0.29%) on VDD and 2.29 mV
 (0.21%) on VSS, and at 1.25 times the load the worst grid element carried
-22.9% of the technology LEF's DC current limit, a Metal1 rail, against 60%
-allowed (sign-off IR and ``check-em``, run ``closure-3``). Over all 17 power
-windows the worst drop was 0.405% of VDD at 1.25 times the power (pass B) and
-the worst element 26.1% (records closure-3_ir and closure-3_em).
+22.7% of the technology LEF's DC current limit, a Metal1 rail, against 60%
+allowed (sign-off IR and ``check-em``, run ``closure-5``). Over all 17 power
+windows the worst drop was 0.407% of VDD at 1.25 times the power (pass B) and
+the worst element 26.1% (records closure-5_ir and closure-5_em).
 
 Power-up and reset
 ------------------
@@ -528,8 +528,8 @@ Open items
 ----------
 
 The die is not signed off. The pad list, the supply currents and the hand-off
-views above come from run ``closure-3``, rebuilt from a clean checkout with the
-three-pass ECO and its clock trim (record runs/closure-3.rst). Release the die
+views above come from run ``closure-5``, rebuilt from a clean checkout with the
+four-pass ECO and its clock trim (record runs/closure-5.rst). Release the die
 only from a run that sign-off passes, and take every figure of this document
 from that run.
 
@@ -537,47 +537,49 @@ from that run.
    :header-rows: 1
 
    * - Item
-     - Run ``closure-2``
      - Run ``closure-3``
+     - Run ``closure-5``
      - Source
    * - Sign-off verdict
-     - SIGNOFF FAIL: slack, clocks, routing and DRC fail, electrical open
      - SIGNOFF FAIL on a stale pending row of clocks, whose items all pass;
        slack, electrical and routing (a tool row) open
+     - SIGNOFF OPEN: electrical and routing (a tool row) open
      - sign-off
    * - Setup slack, slow corner, ``func``
-     - -0.327 ns (65 endpoints)
      - -0.077 ns (1 endpoint, the FFT's ``work1_din[11]``)
+     - +0.154 ns (the same path)
      - sign-off ``slack``
    * - Hold slack, slow and fast corners
-     - +0.199 ns, +0.054 ns
      - +0.175 ns, +0.063 ns
+     - +0.195 ns, +0.083 ns
      - sign-off ``slack``
    * - Slew and capacitance, slow corner
-     - 84 and 191 pins over
      - 11 SRAM inputs (up to 1.004 ns against 0.595 ns) and 7 pins over
+     - 7 and 5 pins over, all behind two fanout buffers of the last ECO pass
+       (``fanout13601/X`` 763.5 fF against 600 fF; their loads' slew 2.65 ns
+       against 2.51 ns); no SRAM pin
      - sign-off ``electrical``
    * - Combine-pass power, slow corner
-     - 24.28 mW
+     - 24.27 mW
      - 24.27 mW
      - sign-off ``power``
    * - IR drop, VDD
-     - 0.29%
      - 0.29% (3.11 mV)
+     - 0.29% (3.12 mV)
      - sign-off ``ir``
    * - Clock insertion delay, skew
-     - 3.421 ns, skew 1.225 ns
      - 3.300 ns, skew 0.626 ns (limit 0.6 ns)
+     - 3.126 ns, skew 0.445 ns
      - ``check-clock``
    * - Idle standard-cell power
-     - 9.2%
+     - 9.1%
      - 9.1%
      - ``check-idle-power``
    * - Routing
-     - two Metal2 shorts at the clk_core pad
+     - no marker; the 44 bond pads counted on TopMetal2 (a tool row)
      - no marker; the 44 bond pads counted on TopMetal2 (a tool row)
      - sign-off ``routing``
    * - DRC
-     - TopVia2 over the bond pads of the north VDD pads (Pad.kR, Pad.gR)
+     - passes
      - passes
      - sign-off ``drc``

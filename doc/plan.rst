@@ -684,10 +684,10 @@ The clock step of the flow builds the tree in four parts.
 You can read the insertion delay and skew of each stage with ``make cts``,
 ``make route`` and ``make eco``, which print them for the slow and fast
 corners (``flow/clock_report.tcl``), and on the final layout with
-``check-clock``, which reads the sign-off run's parasitics. Run ``closure-3``
+``check-clock``, which reads the sign-off run's parasitics. Run ``closure-5``
 gave:
 
-.. list-table:: Tree of run closure-3, slow corner
+.. list-table:: Tree of run closure-5, slow corner
    :header-rows: 1
 
    * - Stage
@@ -702,20 +702,23 @@ gave:
      - the flow's extraction
      - 3.455 ns
      - 0.888 ns
-   * - After the three ECO passes
+   * - After the four ECO passes
      - the flow's extraction
-     - 3.300 ns
-     - 0.626 ns
+     - 3.126 ns
+     - 0.445 ns
    * - After the ECO (``check-clock``)
      - sign-off extraction
-     - 3.300 ns
-     - 0.626 ns
+     - 3.126 ns
+     - 0.445 ns
 
 The clock step's estimate misses far registers: on the routed tree they came
 as late as 3.455 ns through their long feed wires, 0.4 ns after the window of
-0.45 ns that held 98% of the sinks (first ECO pass of run closure-3). The ECO's
-trim brings most of them back on the extracted wires; BANK2's dout registers
-stay latest (runs/closure-3.rst).
+0.45 ns that held 98% of the sinks (first ECO pass of run closure-5). The ECO's
+trim brings them back on the extracted wires. BANK2's dout registers, the
+latest sinks of run closure-3 (3.30 ns) behind a gate net that had no room for
+more loads, now take their clock from a ``sg13g2_buf_16`` that the trim hangs
+on the net above; after the second pass no sink was later than 3.135 ns
+(runs/closure-5.rst).
 
 Test
 ----

@@ -60,3 +60,12 @@ closure-3,sign-off,-0.077,-0.1,0.063,,0,853080
 trim-trial,eco pass 1 repaired,0.151,0.0,0.080,,,
 eco4-trial,eco pass 4,0.048,0.0,0.061,0,,
 eco4-trial-b,eco pass 4,0.052,0.0,0.059,0,,
+closure-5,clock tree,0.062,0.0,0.077,,,
+closure-5,global route,,,,0,,
+closure-5,detailed route,-2.519,-35.9,-0.092,0,0,
+closure-5,eco pass 1,-0.084,-0.5,-0.043,0,,
+closure-5,eco pass 2,0.045,0.0,0.008,1,,
+closure-5,eco pass 3,0.150,0.0,0.060,0,,
+closure-5,eco pass 4,0.153,0.0,0.079,0,,
+closure-5,sign-off,0.154,0.0,0.083,,0,854646
+eco5-trial,eco pass 5,0.111,0.0,0.085,0,,

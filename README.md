@@ -4,13 +4,13 @@ Ilmenau-ACQ is a snapshot GNSS acquisition chip in IHP SG13G2. A host wakes it
 over SPI, it captures 16 ms of 2-bit I/Q samples from the RF front end, searches
 one GPS L1 C/A or BeiDou B1I satellite at one coarse Doppler bin, and reports
 code phase, Doppler sub-bin and data-bit alignment in an eight-entry peak list.
-The core runs at 106 MHz, holds 40,295 logic cells (run closure-3's netlist) and
+The core runs at 106 MHz, holds 40,295 logic cells (run closure-5's netlist) and
 13 SRAM macros, and is implemented flat in a 64-pad ring. Its headline target
 is supply electromigration, derated for 125 C and 15 years.
 
-![Cells by unit and the clk_core trunk, run closure-3](runs/closure-3_units.png)
+![Cells by unit and the clk_core trunk, run closure-5](runs/closure-5_units.png)
 
-The picture is the routed database of run closure-3 before fill
+The picture is the routed database of run closure-5 before fill
 (`make unit-picture`). The SRAMs stand in two columns against the west and east
 core edges, their pins facing 80 um channels. The engine (FFT, correlator and
 code generator) fills the north half of the central column and the combiner the
@@ -23,48 +23,47 @@ The filled GDS of run final is in runs/final_layout.png.
 
 ## Status
 
-The design is not signed off. The last whole run, closure-3, rebuilt every
+The design is not signed off. The last whole run, closure-5, rebuilt every
 stage from a clean checkout with an empty build folder and ran sign-off and the
-project checks on its result (record runs/closure-3.rst). Sign-off ended
-`SIGNOFF FAIL`: 24 checks pass, among them DRC, LVS, antenna, parasitics, equivalence, gate-level simulation with the BIST test, mutants, power (24.27 mW) and IR drop (VDD 0.29%); routing, slack and electrical are open on their pending rows; clocks failed only because its pending row was stale: every item of the check passed. Each open item stands in signoff/pending with its
-figure and cause:
+project checks on its result (record runs/closure-5.rst). Sign-off ended
+`SIGNOFF OPEN`: 26 checks pass, among them slack (setup +0.154 ns, hold
++0.083 ns, every mode and corner), clocks, DRC, LVS, antenna, parasitics,
+equivalence, gate-level simulation with the BIST test, mutants, power
+(24.27 mW) and IR drop (VDD 0.29%); electrical and routing are open on their
+pending rows. Each open item stands in signoff/pending with its figure and
+cause:
 
-- Setup misses by 0.077 ns at the slow corner on one endpoint, the FFT's input
-  register `work1_din[11]` from the correlator's `fft_mode[4]`, in `func` and
-  `bist`; the ECO's third pass repaired it to +0.147 ns on its estimates and its
-  reroute took that back. Hold passes at every corner. A fourth ECO pass, run as
-  a trial on this run's database, ends at +0.048 ns (runs/closure-3.rst).
-- Electrical: at the slow corner 11 SRAM inputs over their slew limit (BANK0 and
-  BANK1 `A_DIN`, up to 1.004 ns against 0.595 ns) and 7 driver pins a few fF
-  to 54 fF over their capacitance limit (6 and 1 at the typical corner, 2 and 0 at the fast one); no fanout is over. The worst net feeds
-  `A_DIN[1]` and `A_DIN[33]` of both BANK0 and BANK1; the third ECO pass gave it
-  one buffer at the centre of those four pins, between the two SRAMs, and
-  their slew stayed over. The ECO now places one buffer for each SRAM of such a
-  net (commit 9cace85, not yet through a full run).
+- Electrical: at the slow corner 7 pins over their slew limit (2.65 ns against
+  2.51 ns, the inputs of SRAM-input buffers) and 5 over their capacitance limit
+  (3 at the typical corner, 1 at the fast one), worst `fanout13601/X` at
+  763.5 fF against 600 fF. Both come from two `sg13g2_buf_2` cells that the
+  last ECO pass's repair put beside two long-net drivers, whose nets were over
+  the fanout limit of 8 only with their antenna diodes; sign-off counts fanout
+  with the diodes aside, and gives those buffers 8 loads. The ECO now leaves
+  such nets out of its repair (commit ea5a24c, after the run). Tried as a fifth
+  pass on this run's database, it left no slew or capacitance miss by the
+  flow's figures, but one antenna net that five antenna rounds did not mend
+  (runs/eco.rst); it has not been through a full run.
 - Routing: `top_layer` is a row of the tool (it counts the 44 signal ports as
   nets on TopMetal2, because each port's only pin is its bond pad);
   check-top-layer stands in and passes.
 
-The clocks check passes at every corner (port skew and clock pin slew), and the
-Metal2 shorts at the clk_core pad and the TopVia2 arrays over the bond pads of
-run closure-2 are gone: DRC passes with no marker. With the clocks row removed
-from signoff/pending (done after the run), the same results read `SIGNOFF OPEN`.
-
-The project checks on that run: check-em, check-trunk (781 segments, all at
-twice the minimum width), check-idle-power (9.1%), check-utilization (53.91%),
+The project checks on that run: check-em, check-trunk (799 segments, all at
+twice the minimum width), check-clock (insertion 3.126 ns, skew 0.445 ns at
+the slow corner with the sign-off SPEF), check-idle-power (9.1%),
 check-top-layer, power-windows (17 windows), scan-shift-sim, reset-xcheck and
-bist-netlist pass (check-em on its second start; its first began before sign-off had written the grid currents, runs/closure-3.rst). check-clock fails: skew 0.626 ns against 0.6 ns at the slow corner
-(insertion 3.300 ns), with BANK2's dout registers latest, and 5 clock nets
-without parasitics, the feed buffers that the ECO's last pass left without
-loads when it fed their leaves from higher up; the trim now deletes such
-buffers at once (commit 9cace85, not yet through a full run).
+bist-netlist pass. check-utilization fails: 54.01% against the 50% to 54% band
+that it holds for the frozen core, 118 um2 of cells over. The routed layout
+before the ECO stood at 52.28%; the four ECO passes added 27,407 um2, most of
+it long-net drivers (`sg13g2_buf_8`, 8,833 um2), SRAM-input buffers (6,387),
+hold buffers (5,797) and antenna diodes (3,026) (runs/closure-5.rst).
 
 IR drop and supply electromigration, the headline, meet their limits with wide
 margins: sign-off's IR check passes, and over all 17 power windows the worst
-drop is 0.405% of VDD at 1.25 times the power (pass B) and the worst supply
+drop is 0.407% of VDD at 1.25 times the power (pass B) and the worst supply
 element carries 26.1% of its LEF limit at 1.25 times the current, a Metal1 row
 rail, against the 60% that the requirements allow for 125 C and 15 years
-(runs/closure-3_ir.rst, runs/closure-3_em.rst).
+(runs/closure-5_ir.rst, runs/closure-5_em.rst).
 
 The RTL is frozen at commit 9d4b003 (`git log -1 -- rtl`): a later RTL change
 needs a reason from a report, a review or a failing test, given in its commit.
@@ -75,32 +74,34 @@ utilization of the area that the SRAMs and their 30 um halos leave
 
 ## Release 1.0
 
-Release 1.0 is not made. Its run would be run closure-3, whose sign-off did not
-pass, so `signoff run signoff/acq_chip.toml --release`, whose bars allow
-nothing open, was not run on it. The hand-off views of that run were built and loaded (`make handoff`, `make handoff-check`, both passing once the pad list and the doc's current tables were written from closure-3; record runs/closure-3.rst). The pad list and the supply
-currents in doc/integration.rst come from closure-3. Each open item, with its
-figure and cause, is listed under Status and in signoff/pending.
+Release 1.0 is not made. Its run would be run closure-5, whose sign-off ended
+`SIGNOFF OPEN` with electrical open, so `signoff run signoff/acq_chip.toml
+--release`, whose bars allow nothing open, was not run on it. The hand-off
+views of that run were built and loaded (`make handoff`, `make pad-list`,
+`make handoff-check`, all passing; record runs/closure-5.rst). The pad list
+and the supply currents in doc/integration.rst come from closure-5. Each open
+item, with its figure and cause, is listed under Status and in signoff/pending.
 
 ## Targets
 
-Figures are from run closure-3 (clean checkout; flow of commit bebb4dd to the
-finish stage, ECO of commits 92e1e6c, 09c5318 and 4f5ba45, sign-off and project
-checks on commit 9fff324), unless the row names another run. Slow corner is
+Figures are from run closure-5 (clean checkout; flow of commit d8a597b to the
+first ECO pass, ECO passes 2 to 4 on commit 620fdb7, sign-off and project
+checks on commit e819392), unless the row names another run. Slow corner is
 1.08 V, 125 C.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, `func` and `bist`, slow corner with OCV | 106 MHz, setup and hold slack >= 0 | setup -0.077 ns (1 endpoint, correlator to the FFT's work1_din[11]); hold +0.175 ns slow, +0.063 ns fast | sign-off `slack` |
+| Core clock, `func` and `bist`, slow corner with OCV | 106 MHz, setup and hold slack >= 0 | setup +0.154 ns (correlator to the FFT's work1_din[11]); hold +0.195 ns slow, +0.140 ns typical, +0.083 ns fast | sign-off `slack` |
 | Period | at most 26,000 cycles | 23,736 | bench `test=workload` |
 | Search, one satellite at one bin | at most 580,000 cycles at 8 outputs | 556,072 | bench `test=workload` |
-| Static IR drop per rail at 1.25 x the power of each window | under 2% | worst window 0.405% (VDD, pass B) over 17 windows; sign-off `ir` passes on the combine pass | `power-windows`, sign-off `ir` |
+| Static IR drop per rail at 1.25 x the power of each window | under 2% | worst window 0.407% (VDD, pass B) over 17 windows; sign-off `ir` passes on the combine pass (VDD 0.289%) | `power-windows`, sign-off `ir` |
 | Supply current density at 1.25 x each window's current | under 60% of the LEF DC limit | worst element 26.1% (a Metal1 rail, BIST of BANK4); straps 16.2%, pad connections 12.4%, via arrays 8.5%, ring 1.9% | `power-windows`, `check-em` |
-| Clock trunk width | at least 2 x minimum | all 781 segments | `check-trunk` |
-| Clock insertion delay, skew | under 3.5 ns, under 0.6 ns | 3.300 ns; skew 0.626 ns (BANK2's dout registers latest) | `check-clock` |
+| Clock trunk width | at least 2 x minimum | all 799 segments | `check-trunk` |
+| Clock insertion delay, skew | under 3.5 ns, under 0.6 ns | 3.126 ns; skew 0.445 ns | `check-clock` |
 | Idle standard-cell power | under 15% of the combine pass | 9.1% | `check-idle-power` |
 | Memory BIST | passes on every macro in final-netlist simulation | BIST_PASS with BIST_RESULT clear on all 13 macros in the netlist simulation; sign-off `gatesim` passes the BIST test | `bist-netlist`, sign-off `gatesim` |
-| Utilization | 52% of the area left by macros and halos | 53.91% | `check-utilization` |
-| Signal wiring above Metal5 | none but the 44 bond pads | none in 55,642 nets, 44 ports pinned on their bond pads | `check-top-layer` |
+| Utilization | 52% of the area left by macros and halos | 54.01%: over the 50% to 54% band that `check-utilization` holds for the frozen core (fails) | `check-utilization` |
+| Signal wiring above Metal5 | none but the 44 bond pads | none in 55,844 nets, 44 ports pinned on their bond pads | `check-top-layer` |
 | Cells | about 31,000 (estimate) | 40,295 logic cells | sign-off `size` |
 
 ## Repository
