@@ -207,7 +207,7 @@ BANK2 dout registers at 3.18 ns had no balancing cell above them and no net
 with room up to three levels higher.
 
 Fifth-pass trial on run closure-5
---------------------------------
+---------------------------------
 
 Run closure-5's sign-off left 7 slew and 5 capacitance pins over, all behind
 two ``sg13g2_buf_2`` fanout buffers that the fourth pass's ``repair_design``
