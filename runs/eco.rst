@@ -233,7 +233,12 @@ slew and no capacitance pin over (fanout 3, counted with antenna diodes). One
 antenna miss stayed after the five antenna rounds: ``net13608``, a net of the
 pass, at ``eco_load12195/A``, cumulative Metal3 area ratio 263.6 against 200
 (``check_antennas -verbose`` on the trial's database); each round put in two
-more diodes without mending it. Sign-off's antenna check would count it. The
+more diodes without mending it. The net is driven by ``wire13609``, a
+``sg13g2_buf_16`` of the pass's repair at (2257, 2000) um, and runs to three
+SRAM-input buffers, ``eco_load12195`` at (2291, 2476) and two 1.5 mm to the
+west; the ten diodes on the side of ``eco_load12195`` stand 150 to 180 um east
+of it, at x = 2439 to 2472 um, where the placer found room, and do not sit on
+the wire that the gate sees. Sign-off's antenna check would count it. The
 trial's database was not signed off, and the fix has not run in a full run.
 
 Not checked here
