@@ -12,7 +12,7 @@ An earlier start of the same flow, from a clean checkout on commit 7ced3a4, was
 cut off in its fourth ECO pass when its machine was shut down; its build folder
 was lost with it, and no figure of it is quoted here.
 
-The run went in two parts:
+The run went in three parts:
 
 - synthesis to the finish stage and ECO pass 1 on commit d8a597b (the ECO of
   commit 4ab6dc6: a buffer beside each slow SRAM input pin, SRAM inputs within
@@ -215,7 +215,8 @@ expected slack and the clock skew closed and electrical open). DRC took
    PASS  lvs          25 of 25 items passed, 2032 s
 
 (the slew and capacitance lines of ``bist`` and ``shift`` are the same as
-those of ``func``). Sign-off's fanout count, antenna diodes aside, gives the two
+those of ``func``). The lock check is not applicable in this clone, which has
+no copy of the locked limits beside it; the project's own checkout passes it. Sign-off's fanout count, antenna diodes aside, gives the two
 buffers of the fourth pass 8 loads each: the limit that the repair saw
 exceeded, with the diodes counted, was met.
 
