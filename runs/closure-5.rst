@@ -358,3 +358,7 @@ Open items and causes
 Not checked here: the pass-5 trial's database was not signed off, and
 ``signoff run --release`` was not run. The flow's slack figures matched
 sign-off's to 1 ps on setup (+0.153 against +0.154 ns) in this run.
+
+Pictures: runs/closure-5_units.png (``make unit-picture``, the ECO's database
+before fill, cells by unit and the clk_core trunk) and runs/closure-5_layout.png
+(``make picture``, the filled GDS).

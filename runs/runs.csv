@@ -64,6 +64,7 @@ closure-5,clock tree,0.062,0.0,0.077,,,
 closure-5,global route,,,,0,,
 closure-5,detailed route,-2.519,-35.9,-0.092,0,0,
 closure-5,eco pass 1,-0.084,-0.5,-0.043,0,,
+closure-5,eco pass 2 stopped (DRT-0352),0.150,0.0,0.085,1,,
 closure-5,eco pass 2,0.045,0.0,0.008,1,,
 closure-5,eco pass 3,0.150,0.0,0.060,0,,
 closure-5,eco pass 4,0.153,0.0,0.079,0,,

@@ -19,7 +19,7 @@ lies along the west edge of the column's north half, towards the front-end pads
 and the burst buffers. The clk_core trunk (red) runs from its pad on the west
 side, through a buffer at the core edge, to the clock gates at the centre and
 along the channels.
-The filled GDS of run final is in runs/final_layout.png.
+The filled GDS of run closure-5 is in runs/closure-5_layout.png (`make picture`).
 
 ## Status
 
