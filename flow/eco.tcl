@@ -121,8 +121,27 @@ proc pin_of {iterm} {
   if {[llength $pin] != 1} { error "load $name not found" }
   return $pin
 }
+# The cell for each long net
+# Run closure-5's four passes put 456 of these drivers in, 244 of them sg13g2_buf_8, and
+# the layout ended 118 um2 of cells above the utilization band. A net of at most
+# 0.6 pF, extracted at the slow corner, gets a sg13g2_buf_4, half of its 1.2 pF limit,
+# unless its driver has less than 0.3 ns of setup slack; the rest keep the sg13g2_buf_8.
+# Of the 269 nets driven by standard cells with a slew or capacitance miss on run
+# closure-5's routed layout (nets to SRAM inputs among them), 220 stood at or below
+# 0.6 pF (median 0.454 pF). An SRAM output keeps its sg13g2_buf_4.
+proc drive_cell {db_net driver} {
+  if {[[[$driver getInst] getMaster] getType] eq "BLOCK"} { return sg13g2_buf_4 }
+  set net [sta::find_net [$db_net getName]]
+  if {$net eq "NULL" || $net eq ""} { error "eco drive: net [$db_net getName] not found by the timer" }
+  set cap [$net capacitance [sta::find_scene slow] max]
+  set slack [get_property [pin_of $driver] slack_max]
+  if {![string is double -strict $slack]} { return sg13g2_buf_8 }
+  if {$cap <= 0.6e-12 && $slack >= 0.3} { return sg13g2_buf_4 }
+  return sg13g2_buf_8
+}
 with_output_to_variable violators { report_check_types -max_slew -max_capacitance -violators }
 set long_nets [dict create]
+set long_cells [dict create]
 set sram_inputs [dict create]
 foreach line [split $violators \n] {
   if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin_name]} continue
@@ -139,6 +158,7 @@ foreach line [split $violators \n] {
     dict set sram_inputs [list [$db_net getName] $pin_name] $pin_name $db_pin
   } else {
     dict set long_nets [$db_net getName] $db_net
+    dict set long_cells [$db_net getName] [drive_cell $db_net $driver]
   }
 }
 # SRAM inputs within 10% of the limit are taken too: after the fourth-pass trial on run
@@ -230,6 +250,9 @@ puts "split clock nets with $split buffers"
 # up to 1.004 ns against 0.595 ns. In the fourth-pass trial on closure-3, a buffer for
 # each SRAM of a net, at the centre of A_DIN[16] and A_DIN[48] of BANK1, half the
 # macro's width apart, still left both at 0.60 ns.
+# The buffer is a sg13g2_buf_2: its net is the few microns to one SRAM pin, and its
+# limit of 0.6 pF is far above that load. Run closure-5 put in 440 sg13g2_buf_4 here
+# (6,387 um2), and its layout ended 118 um2 of cells above the utilization band.
 set loaded 0
 dict for {key pins} $sram_inputs {
   set sum_x 0
@@ -242,13 +265,14 @@ dict for {key pins} $sram_inputs {
     lappend objects [pin_of $iterm]
   }
   set count [dict size $pins]
-  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $objects -buffer_name eco_load -net_name eco_load_net \
+  insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $objects -buffer_name eco_load -net_name eco_load_net \
     -location [list [expr {$sum_x / $count / $dbu}] [expr {$sum_y / $count / $dbu}]]
   incr loaded
 }
 puts "drove slow SRAM inputs from $loaded buffers beside them, one for each pin"
 
-# Drive the long nets found above
+# Drive the long nets found above, each from the cell chosen when it was found
+set drive_cells [dict create]
 set driven 0
 dict for {name db_net} $long_nets {
   set driver [$db_net getFirstOutput]
@@ -258,13 +282,13 @@ dict for {name db_net} $long_nets {
   }
   if {[llength $loads] == 0} continue
   set box [$driver getBBox]
-  set cell sg13g2_buf_8
-  if {[[[$driver getInst] getMaster] getType] eq "BLOCK"} { set cell sg13g2_buf_4 }
+  set cell [dict get $long_cells $name]
+  dict incr drive_cells $cell
   insert_buffer -buffer_cell $cell -load_pins $loads -buffer_name eco_drive -net_name eco_drive_net \
     -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
   incr driven
 }
-puts "drove $driven long routed nets from a buffer beside their driver"
+puts "drove $driven long routed nets from a buffer beside their driver: $drive_cells"
 
 # Repair with a margin and without sg13g2_buf_1
 # A net that the repair makes is estimated from its Steiner tree until the next pass
