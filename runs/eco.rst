@@ -241,6 +241,52 @@ of it, at x = 2439 to 2472 um, where the placer found room, and do not sit on
 the wire that the gate sees. Sign-off's antenna check would count it. The
 trial's database was not signed off, and the fix has not run in a full run.
 
+Smaller drivers: first-pass trial on run closure-5
+--------------------------------------------------
+
+Run closure-5 ended with its cells at 54.01% of the core, 118 um2 above the
+utilization band; its four passes had added 27,407 um2, 8,833 of them long-net
+drivers and 6,387 SRAM-input buffers (runs/closure-5.rst). A probe read, on
+closure-5's finished database with the first pass's extraction, each net that
+the pass would take: of the 269 nets driven by standard cells (nets to SRAM
+inputs among them), 220 stood at or below 0.6 pF at the slow corner, median
+0.454 pF and worst 1.359 pF; the 182 SRAM outputs stood at 0.065 to 0.305 pF.
+Commit cb8b5cd gives a long net a ``sg13g2_buf_4`` (limit 1.2 pF) where it
+reads at most 0.6 pF and its driver keeps at least 0.3 ns of setup slack, and
+the buffer beside a slow SRAM input becomes a ``sg13g2_buf_2`` (limit 0.6 pF,
+for a net of a few microns). It ran as the first pass on closure-5's finished
+database, on 6 threads beside the next run's synthesis, from 17:24 to
+18:23 UTC, against closure-5's own first pass on 8 threads::
+
+                                      closure-5 pass 1    trial
+   long-net drivers                   386                 386 (69 buf_8, 317 buf_4)
+   SRAM-input buffers                 429                 429 (buf_2)
+   repair_design buffers              40                  14
+   hold buffers                       108                 110
+   antenna diodes                     401                 589
+   eco1_repaired WNS / hold (ns)      0.151 / 0.081       0.151 / 0.080
+   eco1_after WNS / hold (ns)         -0.084 / -0.043     -0.088 / -0.013
+   slew / capacitance pins after      55 / 47             45 / 35
+   standard-cell area after (um2)     849,557             846,405
+
+Cell area by kind against the finished database, in um2 (closure-5's pass 1,
+then the trial): long-net drivers 7,454 and 6,229, SRAM-input buffers 6,227 and
+3,892, hold buffers 4,850 and 4,507, antenna diodes 2,183 and 3,206. The
+smaller gate of the ``sg13g2_buf_2`` raises the antenna ratio of the long net
+that ends on it, and the first antenna round found 176 pin misses (closure-5:
+142) and put in 452 diodes (258); five rounds ended at none. The slew and
+capacitance pins after the pass are for the next pass to take, as in
+closure-5. The trial went on through passes 2 to 4 on its own databases (on
+6 threads, 18:24 to 20:00 UTC); run closure-6, the next clean-checkout run on
+this commit, gave the same figures in its first pass (runs/closure-6.rst).
+The trial's flow figures after each pass::
+
+   eco2_after slow slow: WNS 0.054 ns, TNS 0.0 ns, hold WNS 0.034 ns   (slew 0, capacitance 2)
+   eco3_after slow slow: WNS 0.052 ns, TNS 0.0 ns, hold WNS 0.034 ns   (slew 0, capacitance 0)
+
+Its cells after the third pass stood at 848,216 um2 (closure-5 at sign-off:
+854,646 um2), with antenna diodes at 600 cells and 3,266 um2.
+
 Not checked here
 ----------------
 
