@@ -152,7 +152,11 @@ run that covers it. Bench runs are named by their plusargs.
        closure-5: passes B and D draw 32.6 and 32.5 mW against 24.4 mW,
        worst drop 0.407% (VDD, pass B) and worst element 26.1% of the limit
        (a Metal1 row rail in the BIST of BANK4), in 17 windows (records
-       closure-5_ir and closure-5_em in runs/).
+       closure-5_ir and closure-5_em in runs/). On run closure-6: passes B
+       and D draw 32.5 and 32.4 mW against 24.4 mW, worst drop 0.401% (VDD,
+       pass B) and worst element 25.5% of the limit (a Metal1 row rail in
+       pass B), in 17 windows (records closure-6_ir and closure-6_em in
+       runs/).
    * - 15
      - Capture, search and BIST can overlap on the same memories. A search
        started 1 ms into a capture reads periods that are not yet written and

@@ -75,11 +75,11 @@ database disagree.
    number,side,x_um,y_um,instance,cell,signal,direction,drive_ma,domain,function,feed_point,current_ma
    1,west,105.0,432.0,pad_scan_out_13,sg13g2_IOPadOut4mA,scan_out[13],out,4,I/O,scan chain 13 output on clk_sample,no,
    2,west,105.0,584.0,pad_scan_in_13,sg13g2_IOPadIn,scan_in[13],in,,I/O,scan chain 13 input on clk_sample,no,
-   3,west,105.0,736.0,pad_vdd_0,sg13g2_IOPadVdd,VDD,supply,,core,core supply 1.2 V,yes,1.84
+   3,west,105.0,736.0,pad_vdd_0,sg13g2_IOPadVdd,VDD,supply,,core,core supply 1.2 V,yes,1.85
    4,west,105.0,888.0,pad_iovss_0,sg13g2_IOPadIOVss,IOVSS,ground,,I/O,I/O ground,yes,
    5,west,105.0,1040.0,pad_test_mode,sg13g2_IOPadIn,test_mode,in,,I/O,scan test mode (0 in operation),no,
    6,west,105.0,1192.0,pad_scan_en,sg13g2_IOPadIn,scan_en,in,,I/O,scan shift enable (0 in operation),no,
-   7,west,105.0,1344.0,pad_vss_0,sg13g2_IOPadVss,VSS,ground,,core,core ground,yes,4.24
+   7,west,105.0,1344.0,pad_vss_0,sg13g2_IOPadVss,VSS,ground,,core,core ground,yes,4.23
    8,west,105.0,1496.0,pad_rst_n,sg13g2_IOPadIn,rst_n,in,,I/O,chip reset active low,no,
    9,west,105.0,1648.0,pad_fe_q_1,sg13g2_IOPadIn,fe_q[1],in,,I/O,front-end Q sign,no,
    10,west,105.0,1800.0,pad_fe_q_0,sg13g2_IOPadIn,fe_q[0],in,,I/O,front-end Q magnitude,no,
@@ -148,19 +148,19 @@ The core supply VDD is 1.2 V, timed from 1.08 V (slow corner, 125 C) to
 supply pad. The core grid's IR drop and current density were judged with all
 twelve core pads feeding it.
 
-The core drew 24.27 mW in the combine pass, the peak workload, at the slow
-corner (sign-off power, run ``closure-5``), which is 22.4 mA in each of VDD and
+The core drew 24.26 mW in the combine pass, the peak workload, at the slow
+corner (sign-off power, run ``closure-6``), which is 22.4 mA in each of VDD and
 VSS. The grid is sized for 1.25 times that load (design specification, Power
 grid). The table gives the current of each core supply pad in the combine
 pass. The sign-off IR run reports the current of every grid resistor but not
 of each feed point, so these currents are derived: each is the sum over the
 grid resistors that leave the pad's feed points on their layer, and a north or
 south pad has one feed point on each piece of its split strap. The derived
-currents account for 21.38 mA of VDD (95.4%) and 22.08 mA of VSS (98.6%). The
+currents account for 21.37 mA of VDD (95.4%) and 22.07 mA of VSS (98.5%). The
 rest reaches the pads through the rails of the pad ring, which the current
 files do not tie to one pad.
 
-.. list-table:: Core supply pad currents in the combine pass, derived, run ``closure-5``
+.. list-table:: Core supply pad currents in the combine pass, derived, run ``closure-6``
    :header-rows: 1
 
    * - Pad
@@ -169,12 +169,12 @@ files do not tie to one pad.
      - At 1.25 times (mA)
    * - ``pad_vdd_0``
      - west
-     - 1.84
-     - 2.30
+     - 1.85
+     - 2.31
    * - ``pad_vss_0``
      - west
-     - 4.24
-     - 5.30
+     - 4.23
+     - 5.29
    * - ``pad_vdd_1``
      - west
      - 0.56
@@ -225,10 +225,10 @@ pads' own current out.
 
 The static drop at the combine pass was 3.12 mV (0.29%) on VDD and 2.29 mV
 (0.21%) on VSS, and at 1.25 times the load the worst grid element carried
-22.7% of the technology LEF's DC current limit, a Metal1 rail, against 60%
-allowed (sign-off IR and ``check-em``, run ``closure-5``). Over all 17 power
-windows the worst drop was 0.407% of VDD at 1.25 times the power (pass B) and
-the worst element 26.1% (records closure-5_ir and closure-5_em).
+22.8% of the technology LEF's DC current limit, a Metal1 rail, against 60%
+allowed (sign-off IR and ``check-em``, run ``closure-6``). Over all 17 power
+windows the worst drop was 0.401% of VDD at 1.25 times the power (pass B) and
+the worst element 25.5% (records closure-6_ir and closure-6_em).
 
 Power-up and reset
 ------------------
@@ -325,10 +325,10 @@ pins, from the interface specification, Timing at the pins:
      - a level, high while an enabled IRQ_STATUS bit is set, settled within one core period
 
 The worst port paths of the ``func`` mode all start at ``spi_cs_n`` or end at
-``irq``. Their slack, from the hand-off check on run ``final`` (physical
+``irq``. Their slack, from the hand-off check on run ``closure-6`` (physical
 netlist with the sign-off SPEF):
 
-.. list-table:: Slack at the pins in ns, ``func`` mode, run ``final``
+.. list-table:: Slack at the pins in ns, ``func`` mode, run ``closure-6``
    :header-rows: 1
 
    * - Corner
@@ -337,23 +337,23 @@ netlist with the sign-off SPEF):
      - ``irq``, setup
      - ``spi_cs_n`` to ``spi_miso``, hold
    * - slow
-     - 0.497
-     - 0.246
-     - 1.957
-     - 23.291
+     - 0.443
+     - 0.858
+     - 1.924
+     - 23.142
    * - typical
-     - 1.391
-     - 0.082
-     - 5.079
-     - 21.860
+     - 1.375
+     - 0.450
+     - 5.059
+     - 21.777
    * - fast
-     - 1.921
-     - -0.010
-     - 6.488
-     - 21.226
+     - 1.916
+     - 0.225
+     - 6.469
+     - 21.173
 
-The removal miss of 0.010 ns at the fast corner is one of the open sign-off
-items of run ``final``. These figures will change with the final run.
+Every port path meets its constraint at every corner; run ``final`` had missed
+this removal by 0.010 ns at the fast corner.
 
 Test modes
 ----------
@@ -479,11 +479,12 @@ pad list against the database, the RTL's pad order and this document, the GDS
 and LEF in KLayout, both netlists in Icarus with the kit's cell models, the
 physical netlist with each SPEF in OpenSTA for every corner in ``func`` and
 for ``bist`` and ``shift`` at the slow corner, and each timing model on a
-board module that repeats the ``func`` SDC. On the views of run ``final``, with
-the SPEF files of the repeated sign-off run (build/signoff/acq_chip_open), it
-reported:
+board module that repeats the ``func`` SDC. On the views of run ``closure-6``
+(``make handoff`` and ``make handoff-check`` after its sign-off; the check's
+record names the run ``final``, the default label, since it ran without
+``HANDOFF_RUN``), it reported:
 
-.. list-table:: Hand-off check of run ``final``
+.. list-table:: Hand-off check of run ``closure-6``
    :header-rows: 1
 
    * - View
@@ -497,80 +498,90 @@ reported:
      - 64 pads in the order of the RTL's pad ring, the same rows as runs/pad_list.csv and this document
    * - acq_chip.gds
      - KLayout 0.30.8
-     - one top cell ``acq_chip``, 3150 x 3150 um, seal ring (24 EdgeSeal shapes), eight fill cells, 64 bond pads
+     - 337 cells, one top cell ``acq_chip``, 3150 x 3150 um, seal ring (24 EdgeSeal shapes), fill cells on every layer, 64 bond pads
    * - acq_chip.lef
      - KLayout 0.30.8
      - outline 3150 x 3150 um, obstructions on Metal1 to TopMetal2, 64 pins at the pad list's positions
    * - acq_chip.v
      - Icarus Verilog 13.0
-     - elaborated, 53,651 cell instances
+     - elaborated, 55,147 cell instances
    * - acq_chip_physical.v
      - Icarus Verilog 13.0
-     - elaborated, 134,998 cell instances
+     - elaborated, 135,041 cell instances
    * - netlist, SPEF, ``func`` SDC
      - OpenSTA 3.1.0
-     - worst setup slack -3.879, 1.391 and 1.921 ns and worst hold slack -0.313, -0.217 and -0.178 ns at the slow, typical and fast corners, every loaded net annotated
+     - worst setup slack 0.054, 1.375 and 1.916 ns and worst hold slack 0.196, 0.135 and 0.037 ns at the slow, typical and fast corners, every loaded net annotated
    * - netlist, SPEF, ``bist`` and ``shift`` SDC
      - OpenSTA 3.1.0
-     - slow corner, setup -3.879 and 0.911 ns, hold -0.313 ns in both
+     - slow corner, setup 0.054 and 0.497 ns, hold 0.196 ns in both
    * - timing models
      - OpenSTA 3.1.0
-     - 44 signal pins each, worst setup slack -0.976, 1.637 and 2.099 ns and worst hold slack 0.520, 0.253 and 0.104 ns at the slow, typical and fast corners
+     - 44 signal pins each, worst setup slack -0.599, 1.610 and 2.086 ns and worst hold slack 1.153, 0.635 and 0.348 ns at the slow, typical and fast corners
 
 The flat figures are those of the whole sign-off run. On the board the models
 differ from the flat netlist in two places. The ``irq`` arc carries the clock
-insertion delay that the flat constraint ignores (-0.976 ns against 1.957 ns
-at the slow corner). For ``spi_cs_n`` the model gives 0.104 ns of hold slack at
-the fast corner, where the netlist has a removal slack of -0.010 ns at the MISO
+insertion delay that the flat constraint ignores (-0.599 ns against 1.924 ns
+at the slow corner). For ``spi_cs_n`` the model gives 0.348 ns of hold slack at
+the fast corner, where the netlist has a removal slack of 0.225 ns at the MISO
 register. Use the netlist with SPEF wherever these two paths matter.
 
 Open items
 ----------
 
 The die is not signed off. The pad list, the supply currents and the hand-off
-views above come from run ``closure-5``, rebuilt from a clean checkout with the
-four-pass ECO and its clock trim (record runs/closure-5.rst). Release the die
-only from a run that sign-off passes, and take every figure of this document
-from that run.
+views above come from run ``closure-6``, rebuilt from a clean checkout with the
+four-pass ECO, its clock trim and its smaller drivers (record
+runs/closure-6.rst). Its sign-off leaves one item open, a row of the tool, and
+one project check fails (check-trunk, two trunk segments at the minimum width).
+Release the die only from a run that sign-off passes, and take every figure of
+this document from that run.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Run ``closure-3``
      - Run ``closure-5``
+     - Run ``closure-6``
      - Source
    * - Sign-off verdict
-     - SIGNOFF FAIL on a stale pending row of clocks, whose items all pass;
-       slack, electrical and routing (a tool row) open
      - SIGNOFF OPEN: electrical and routing (a tool row) open
+     - SIGNOFF OPEN: routing (a tool row) open; 27 checks pass
      - sign-off
    * - Setup slack, slow corner, ``func``
-     - -0.077 ns (1 endpoint, the FFT's ``work1_din[11]``)
-     - +0.154 ns (the same path)
+     - +0.154 ns (1 endpoint, the FFT's ``work1_din[11]``)
+     - +0.054 ns (the same path)
      - sign-off ``slack``
    * - Hold slack, slow and fast corners
-     - +0.175 ns, +0.063 ns
      - +0.195 ns, +0.083 ns
+     - +0.196 ns, +0.037 ns
      - sign-off ``slack``
    * - Slew and capacitance, slow corner
-     - 11 SRAM inputs (up to 1.004 ns against 0.595 ns) and 7 pins over
      - 7 and 5 pins over, all behind two fanout buffers of the last ECO pass
        (``fanout13601/X`` 763.5 fF against 600 fF; their loads' slew 2.65 ns
        against 2.51 ns); no SRAM pin
+     - none, at every corner and mode
      - sign-off ``electrical``
    * - Combine-pass power, slow corner
      - 24.27 mW
-     - 24.27 mW
+     - 24.26 mW
      - sign-off ``power``
    * - IR drop, VDD
-     - 0.29% (3.11 mV)
+     - 0.29% (3.12 mV)
      - 0.29% (3.12 mV)
      - sign-off ``ir``
    * - Clock insertion delay, skew
-     - 3.300 ns, skew 0.626 ns (limit 0.6 ns)
      - 3.126 ns, skew 0.445 ns
+     - 3.101 ns, skew 0.450 ns
      - ``check-clock``
+   * - Clock trunk width
+     - all 799 segments at twice the minimum width
+     - 2 of 815 segments at the minimum width (fails), at the output of
+       ``clock_gate_feed10913``
+     - ``check-trunk``
+   * - Utilization
+     - 54.01% (fails the 54% bound)
+     - 53.60%
+     - ``check-utilization``
    * - Idle standard-cell power
      - 9.1%
      - 9.1%

@@ -684,10 +684,10 @@ The clock step of the flow builds the tree in four parts.
 You can read the insertion delay and skew of each stage with ``make cts``,
 ``make route`` and ``make eco``, which print them for the slow and fast
 corners (``flow/clock_report.tcl``), and on the final layout with
-``check-clock``, which reads the sign-off run's parasitics. Run ``closure-5``
+``check-clock``, which reads the sign-off run's parasitics. Run ``closure-6``
 gave:
 
-.. list-table:: Tree of run closure-5, slow corner
+.. list-table:: Tree of run closure-6, slow corner
    :header-rows: 1
 
    * - Stage
@@ -704,21 +704,23 @@ gave:
      - 0.888 ns
    * - After the four ECO passes
      - the flow's extraction
-     - 3.126 ns
-     - 0.445 ns
+     - 3.101 ns
+     - 0.450 ns
    * - After the ECO (``check-clock``)
      - sign-off extraction
-     - 3.126 ns
-     - 0.445 ns
+     - 3.101 ns
+     - 0.450 ns
 
 The clock step's estimate misses far registers: on the routed tree they came
 as late as 3.455 ns through their long feed wires, 0.4 ns after the window of
-0.45 ns that held 98% of the sinks (first ECO pass of run closure-5). The ECO's
+0.45 ns that held 98% of the sinks (first ECO pass of runs closure-5 and
+closure-6). The ECO's
 trim brings them back on the extracted wires. BANK2's dout registers, the
 latest sinks of run closure-3 (3.30 ns) behind a gate net that had no room for
 more loads, now take their clock from a ``sg13g2_buf_16`` that the trim hangs
 on the net above; after the second pass no sink was later than 3.135 ns
-(runs/closure-5.rst).
+(runs/closure-5.rst); in run closure-6 the latest sink read 3.144 ns before the
+fourth pass (runs/closure-6.rst).
 
 Test
 ----

@@ -277,12 +277,17 @@ that ends on it, and the first antenna round found 176 pin misses (closure-5:
 142) and put in 452 diodes (258); five rounds ended at none. The slew and
 capacitance pins after the pass are for the next pass to take, as in
 closure-5. The trial went on through passes 2 to 4 on its own databases (on
-6 threads, 18:24 to 20:00 UTC); run closure-6, the next clean-checkout run on
-this commit, gave the same figures in its first pass (runs/closure-6.rst).
+6 threads, 18:24 to 19:25 UTC); run closure-6, the next clean-checkout run on
+this commit, gave the same figures in every pass (runs/closure-6.rst).
 The trial's flow figures after each pass::
 
    eco2_after slow slow: WNS 0.054 ns, TNS 0.0 ns, hold WNS 0.034 ns   (slew 0, capacitance 2)
    eco3_after slow slow: WNS 0.052 ns, TNS 0.0 ns, hold WNS 0.034 ns   (slew 0, capacitance 0)
+   eco4_after slow slow: WNS 0.054 ns, TNS 0.0 ns, hold WNS 0.033 ns   (slew 0, capacitance 0)
+
+On its fourth-pass database no signal net had more than 8 loads with antenna
+diodes aside, and 62 nets were over 8 only with them (a probe of the loads of
+every net).
 
 Its cells after the third pass stood at 848,216 um2 (closure-5 at sign-off:
 854,646 um2), with antenna diodes at 600 cells and 3,266 um2.

@@ -70,3 +70,12 @@ closure-5,eco pass 3,0.150,0.0,0.060,0,,
 closure-5,eco pass 4,0.153,0.0,0.079,0,,
 closure-5,sign-off,0.154,0.0,0.083,,0,854646
 eco5-trial,eco pass 5,0.111,0.0,0.085,0,,
+closure-6,clock tree,0.062,0.0,0.077,,,
+closure-6,global route,,,,0,,
+closure-6,detailed route,-2.519,-35.9,-0.092,0,0,
+closure-6,eco pass 1,-0.088,-0.6,-0.013,0,,
+closure-6,eco pass 2,0.054,0.0,0.034,0,,
+closure-6,eco pass 3,0.052,0.0,0.034,0,,
+closure-6,eco pass 4,0.054,0.0,0.033,0,,
+closure-6,sign-off,0.054,0.0,0.037,,0,848192
+closure-6,release run,0.054,0.0,0.037,,0,848192

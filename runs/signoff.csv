@@ -36,17 +36,17 @@ acq_chip,bench_pass_d_end_ns,1.65883e+07
 acq_chip,bench_pass_d_start_ns,1.64936e+07
 acq_chip,bench_period_cycles,23736
 acq_chip,bench_search_cycles,556072
-acq_chip,cell_area_um2,854646
+acq_chip,cell_area_um2,848192
 acq_chip,core_area_um2,5.16112e+06
 acq_chip,die_area_um2,9.9225e+06
 acq_chip,excepted_endpoints,4201
 acq_chip,exceptions,21
-acq_chip,hold_slack_ns,0.083453
+acq_chip,hold_slack_ns,0.037074
 acq_chip,max_delays_ns,49.433
 acq_chip,period_ns,9.433
-acq_chip,power_mw,24.2714
+acq_chip,power_mw,24.2615
 acq_chip,search_cycles_over_target,-23928
-acq_chip,setup_slack_ns,0.15352
+acq_chip,setup_slack_ns,0.053936
 acq_chip,synth_cells,84464
 acq_chip,timed_endpoints,42194
-acq_chip,wire_length_um,4.21121e+06
+acq_chip,wire_length_um,4.12977e+06
