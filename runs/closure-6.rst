@@ -322,10 +322,13 @@ kept both at their routed width, with no router marker in its windows::
    trunk_widen:  184 s  0 trunk segments moved off router markers, 1 kept: 2 paths kept at their routed width
    trunk_widen:  266 s  router markers in the windows: 12 before, 0 after, 0 new, 12 gone
 
-Not tried: holding the trunk nets' wires fixed through the ECO's detailed
-routes, so that their pin accesses stay where the route stage widened them; or
+Tried after the run, as a first-pass trial (runs/eco.rst, Trunk wires held
+fixed): holding the trunk nets' wires FIXED through the ECO's detailed routes.
+The access stayed at x = 2209.44 um, but the trunk widening on that database
+found 713 segments under the rule's width and 378 crowding signal nets, and
+stopped with DRT-1231; the change was not taken into the flow. Not tried:
 letting the widening move a whole straight run of a trunk net with the via at
-its end. Either needs the ECO or the widening run again, then sign-off.
+its end.
 
 Hand-off and release
 --------------------
@@ -358,7 +361,8 @@ the project checks, and exited with status 1::
    PASS  record       53 of 53 items passed, 0 s
 
 The release bars let no pending row stand, and ``top_layer``, the tool's row,
-failed as in the sign-off run; every other check passed, with the same figures.
+failed as in the sign-off run; every other check passed, and its report's 218
+figures equal the sign-off run's but the RTL simulation's run time.
 Release 1.0 is therefore not made from this run.
 
 Open items and causes

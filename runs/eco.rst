@@ -292,6 +292,50 @@ every net).
 Its cells after the third pass stood at 848,216 um2 (closure-5 at sign-off:
 854,646 um2), with antenna diodes at 600 cells and 3,266 um2.
 
+Trunk wires held fixed: first-pass trial on run closure-6
+---------------------------------------------------------
+
+Run closure-6's check-trunk failed on two segments of the trunk net
+``clock_gate_feed_net10912``, whose access to its driver the ECO's detailed
+routes had moved from x = 2209.44 um (route stage) to 2207.04 um, beside the Q
+pin of an abutting register (runs/closure-6.rst). A trial copy of
+``flow/eco.tcl`` rewrote every clk_core trunk net's wire as FIXED before each
+of the ECO's detailed routes and as ROUTED after it (with the wire reader and
+writer of ``flow/trunk_widen.tcl``), so that the router could not move them.
+It ran as the first pass on closure-6's finished database, on 8 threads, from
+21:42 to 22:08 UTC::
+
+   trunk wires FIXED: 28 nets
+   [INFO ANT-0002] Found 122 net violations.
+   trunk wires FIXED: 21 nets
+   [INFO ANT-0002] Found 31 net violations.
+   trunk wires FIXED: 27 nets
+   [INFO ANT-0002] Found 6 net violations.
+   trunk wires FIXED: 28 nets
+   [INFO ANT-0002] Found 0 net violations.
+   open clock nets after route 0: 0
+   eco1_after slow slow: WNS -0.082 ns, TNS -0.6 ns, hold WNS -0.002 ns
+
+The pass took 26 minutes (closure-6's first pass: 51), needed three antenna
+rounds (five), left no clock net open (eight), and kept the access at
+x = 2209.44 um; setup and hold after it were close to closure-6's first pass
+(-0.088 and -0.013 ns). The antenna repair took the wires off 7 trunk nets in its first
+round and 1 in its second, which the next routes routed as other nets. The
+trunk widening on the pass's database then failed::
+
+   trunk_widen:   18 s  28 trunk nets from pad_clk_core, 713 segments under the rule's width
+   trunk_widen:   22 s  24 trunk segments crowd a supply wire among 58880 supply boxes, 28 paths kept
+   trunk_widen:   34 s  378 signal nets crowd the widened trunk
+   trunk_widen:  136 s  routed 378 nets, 2987 router markers
+   trunk_widen:  247 s  repair step at cost 8: 749 router markers
+   [ERROR DRT-1231] Pin max_length10885/X does not have access point
+
+On closure-6's fourth-pass database the same step found 96 segments under the
+rule's width and 2 crowding signal nets. The cause of the 713 was not found:
+the FIXED rewrite may have dropped the non-default rule from paths, or the
+router may have routed against fixed trunk wires at the default spacing; neither
+was checked. The change was not taken into the flow.
+
 Not checked here
 ----------------
 

@@ -79,3 +79,4 @@ closure-6,eco pass 3,0.052,0.0,0.034,0,,
 closure-6,eco pass 4,0.054,0.0,0.033,0,,
 closure-6,sign-off,0.054,0.0,0.037,,0,848192
 closure-6,release run,0.054,0.0,0.037,,0,848192
+trunk-fixed-trial,eco pass 1,-0.082,-0.6,-0.002,0,,

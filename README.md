@@ -42,6 +42,9 @@ at the minimum width: an ECO pass's detailed route moved that access beside
 the Q pin of an abutting register, and the trunk widening could not widen it
 without a Metal2 spacing marker. Run closure-5 had all 799 segments wide. The
 item stands in signoff/pending with its cause; it has not been fixed in a run.
+A first-pass trial that held the trunk's wires fixed through the ECO's routes
+kept the access in place, but the trunk widening then failed on its database
+(runs/eco.rst).
 
 Each open item stands in signoff/pending with its figure and cause:
 
