@@ -331,10 +331,14 @@ trunk widening on the pass's database then failed::
    [ERROR DRT-1231] Pin max_length10885/X does not have access point
 
 On closure-6's fourth-pass database the same step found 96 segments under the
-rule's width and 2 crowding signal nets. The cause of the 713 was not found:
-the FIXED rewrite may have dropped the non-default rule from paths, or the
-router may have routed against fixed trunk wires at the default spacing; neither
-was checked. The change was not taken into the flow.
+rule's width and 2 crowding signal nets. A probe counted the trunk's wire
+paths that carry the non-default rule: 861 of 1,149 on the route stage's
+database, 927 of 1,226 after closure-6's first pass, and 518 of 1,406 after the
+trial's. Rewriting the trunk's wires to FIXED and back to ROUTED alone, on the
+route stage's database, kept all 861. The router's detailed routes therefore
+wrote the fixed wires back split and with the rule gone from part of them,
+which the widening then read as narrow paths. The change was not taken into
+the flow.
 
 Not checked here
 ----------------
