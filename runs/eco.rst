@@ -333,11 +333,17 @@ trunk widening on the pass's database then failed::
 On closure-6's fourth-pass database the same step found 96 segments under the
 rule's width and 2 crowding signal nets. A probe counted the trunk's wire
 paths that carry the non-default rule: 861 of 1,149 on the route stage's
-database, 927 of 1,226 after closure-6's first pass, and 518 of 1,406 after the
-trial's. Rewriting the trunk's wires to FIXED and back to ROUTED alone, on the
-route stage's database, kept all 861. The router's detailed routes therefore
-wrote the fixed wires back split and with the rule gone from part of them,
-which the widening then read as narrow paths. The change was not taken into
+database and 518 of 1,406 after the trial's pass. Rewriting the trunk's wires
+to FIXED and back to ROUTED alone, on the route stage's database, kept all 861.
+A second trial (22:21 to 22:46 UTC) also wrote each trunk wire back after every
+detailed route as it was before it, and gave the same first pass, the same 518
+rule paths and the same 713 narrow segments at the widening. Per net, 21 trunk
+nets kept their paths and rules, and 7 had no rule path left (among them
+``net10884``, 194 rule paths at the route stage, and
+``clknet_2_0_0_core_clk_core``, 114): as many as the trunk nets whose wires the
+first antenna round took off (the next route found 21 of 28 with a wire), which
+that route then routed without the rule; the names were not matched one by one. Holding the wires fixed therefore needs the rule kept on the nets that
+the antenna repair reroutes, which was not tried. The change was not taken into
 the flow.
 
 Not checked here
