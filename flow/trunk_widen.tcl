@@ -853,8 +853,8 @@ proc on_line {point axis centre low high} {
 # Move a widened trunk segment off a marker by the widening on one side
 # A rerouted net that reaches its pin beside a widened stub can have no other way in.
 # The stub's centre line then moves away by the half of the added width, so that its
-# near edge stays where the routed wire had it. Every point on that line moves, with
-# the vias at them, and the move is refused when a moved point holds a pin or a via down
+# near edge stays where the routed wire had it. Every point of the net's straight run on
+# that line moves, with the vias at them, and the move is refused when a moved point holds a pin or a via down
 # to it, when a segment leaving a moved point is not parallel to the move, or when the
 # moved segment comes within spacing of another net's metal.
 proc shift_segment {net layer_name marker} {
@@ -867,9 +867,11 @@ proc shift_segment {net layer_name marker} {
   foreach segment [segments $net [kept_paths $name]] {
     lassign $segment segment_layer x1 y1 x2 y2
     if {$segment_layer ne $layer_name || ![overlap [list $x1 $y1 $x2 $y2] [grow $marker $spacing]]} continue
+    # A move across the segment clears a marker beside it or at its corner, not one that
+    # the segment overlaps across its width (run closure-6 had a corner marker at a stub's
+    # end, which the move had refused while it asked for a marker beside the segment).
     set vertical [expr {$y2 - $y1 > $x2 - $x1}]
-    if {$vertical ? ($my2 <= $y1 || $my1 >= $y2 || ($mx1 < $x2 && $mx2 > $x1))
-                  : ($mx2 <= $x1 || $mx1 >= $x2 || ($my1 < $y2 && $my2 > $y1))} continue
+    if {$vertical ? ($mx1 < $x2 && $mx2 > $x1) : ($my1 < $y2 && $my2 > $y1)} continue
     if {$vertical} {
       set centre [expr {($x1 + $x2) / 2}]
       set step [expr {$mx1 + $mx2 > 2 * $centre ? -$shift : $shift}]
@@ -884,9 +886,48 @@ proc shift_segment {net layer_name marker} {
       set high $x2
     }
     set along [expr {5 - $axis}]
+    set half [expr {$vertical ? ($x2 - $x1) / 2 : ($y2 - $y1) / 2}]
+    set items [dict get $original $name]
+
+    # Take in the whole straight run of the net on the centre line
+    # The router can write one straight run as several paths, a wide one from a via and a
+    # narrow one to the pin (run closure-6). Every stretch between two points on the line
+    # that reaches the segment joins it, so that the run moves as one with the vias on it.
+    set stretches {}
+    set previous ""
+    set coordinates {}
+    foreach item $items {
+      switch [lindex $item 0] {
+        path - short { set previous "" }
+        junction { set previous [dict get $coordinates [lindex $item 4]] }
+        point {
+          set here [lrange $item 2 3]
+          dict set coordinates [lindex $item 1] $here
+          if {$previous ne "" && [lindex $previous [expr {$axis - 2}]] == $centre
+              && [lindex $here [expr {$axis - 2}]] == $centre} {
+            set a [lindex $previous [expr {$along - 2}]]
+            set b [lindex $here [expr {$along - 2}]]
+            lappend stretches [list [expr {min($a, $b)}] [expr {max($a, $b)}]]
+          }
+          set previous $here
+        }
+        via - tech_via { dict set coordinates [lindex $item 1] $previous }
+      }
+    }
+    set grown 1
+    while {$grown} {
+      set grown 0
+      foreach stretch $stretches {
+        lassign $stretch a b
+        if {$b >= $low && $a <= $high && ($a < $low || $b > $high)} {
+          set low [expr {min($low, $a)}]
+          set high [expr {max($high, $b)}]
+          set grown 1
+        }
+      }
+    }
 
     # Find the points on the centre line and the segments that leave them
-    set items [dict get $original $name]
     set moved {}
     set refused 0
     set previous ""
@@ -929,8 +970,8 @@ proc shift_segment {net layer_name marker} {
       lset shifted $index $axis [expr {[lindex $shifted $index $axis] + $step}]
     }
     dict set original $name $shifted
-    set box [expr {$vertical ? [list [expr {$x1 + $step}] $y1 [expr {$x2 + $step}] $y2]
-                            : [list $x1 [expr {$y1 + $step}] $x2 [expr {$y2 + $step}]]}]
+    set box [expr {$vertical ? [list [expr {$x1 + $step}] [expr {min($y1, $low - $half)}] [expr {$x2 + $step}] [expr {max($y2, $high + $half)}]]
+                            : [list [expr {min($x1, $low - $half)}] [expr {$y1 + $step}] [expr {max($x2, $high + $half)}] [expr {$y2 + $step}]]}]
     set clear 1
     foreach other [$block getNets] {
       set wire [$other getWire]

@@ -346,6 +346,33 @@ that route then routed without the rule; the names were not matched one by one. 
 the antenna repair reroutes, which was not tried. The change was not taken into
 the flow.
 
+Trunk widening moves a whole straight run: trial on run closure-6
+------------------------------------------------------------------
+
+The widening's router left one Metal Spacing marker between
+``clock_gate_feed_net10912`` and the rerouted ``u_core.code_dout[37]``, at
+(2206.66, 1994.36) to (2206.84, 1994.435) um on Metal2: a corner of the
+widened 0.4 um jog at x = 2207.04 um, diagonal to the Q pin's access. The move
+off a marker had refused it twice over: it asked for a marker beside a
+segment, not at its corner, and the jog continued the wide path from the
+Metal2 to Metal3 via at y = 1986.6 um as a path of its own, so the move would
+have split the straight run. ``flow/trunk_widen.tcl`` now accepts a marker
+beside a segment or at its corner, and moves every stretch of the net on the
+centre line that reaches the segment, with the vias on it; the other refusals
+and the clearance check (over the whole run) stay. On closure-6's fourth-pass
+database (4 threads, 23:16 to 23:20 UTC)::
+
+   trunk_widen:  152 s  repair step at cost 64: 1 router markers
+   trunk_widen:  168 s  1 trunk segments moved off router markers, 0 kept: 0 paths kept at their routed width
+   trunk_widen:  240 s  router markers in the windows: 12 before, 0 after, 0 new, 12 gone
+   check_trunk: PASS, all 815 segments of 28 trunk nets at twice the minimum width or wider
+   check_opens: 0 of 55587 routed nets open
+
+The run from y = 1986.6 to 1994.16 um moved 0.1 um to x = 2207.14 um, the
+via with it, and the Metal3 path to the via grew by 0.1 um. closure-6's own
+widening had kept both paths at 0.2 um (check-trunk: 2 of 815 narrow). DRC and
+LVS did not run on the trial database; the next clean run carries the change.
+
 Not checked here
 ----------------
 
