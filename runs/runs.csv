@@ -81,3 +81,4 @@ closure-6,sign-off,0.054,0.0,0.037,,0,848192
 closure-6,release run,0.054,0.0,0.037,,0,848192
 trunk-fixed-trial,eco pass 1,-0.082,-0.6,-0.002,0,,
 trunk-fixed-trial-2,eco pass 1,-0.082,-0.6,-0.002,0,,
+trunk-shift-trial,trunk widening,,,,,,
