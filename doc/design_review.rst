@@ -156,7 +156,8 @@ run that covers it. Bench runs are named by their plusargs.
        and D draw 32.5 and 32.4 mW against 24.4 mW, worst drop 0.401% (VDD,
        pass B) and worst element 25.5% of the limit (a Metal1 row rail in
        pass B), in 17 windows (records closure-6_ir and closure-6_em in
-       runs/).
+       runs/). Run closure-7 repeated these figures in every window
+       (records closure-7_ir and closure-7_em in runs/).
    * - 15
      - Capture, search and BIST can overlap on the same memories. A search
        started 1 ms into a capture reads periods that are not yet written and

@@ -149,7 +149,7 @@ supply pad. The core grid's IR drop and current density were judged with all
 twelve core pads feeding it.
 
 The core drew 24.26 mW in the combine pass, the peak workload, at the slow
-corner (sign-off power, run ``closure-6``), which is 22.4 mA in each of VDD and
+corner (sign-off power, run ``closure-7``), which is 22.4 mA in each of VDD and
 VSS. The grid is sized for 1.25 times that load (design specification, Power
 grid). The table gives the current of each core supply pad in the combine
 pass. The sign-off IR run reports the current of every grid resistor but not
@@ -160,7 +160,7 @@ currents account for 21.37 mA of VDD (95.4%) and 22.07 mA of VSS (98.5%). The
 rest reaches the pads through the rails of the pad ring, which the current
 files do not tie to one pad.
 
-.. list-table:: Core supply pad currents in the combine pass, derived, run ``closure-6``
+.. list-table:: Core supply pad currents in the combine pass, derived, run ``closure-7``
    :header-rows: 1
 
    * - Pad
@@ -226,9 +226,9 @@ pads' own current out.
 The static drop at the combine pass was 3.12 mV (0.29%) on VDD and 2.29 mV
 (0.21%) on VSS, and at 1.25 times the load the worst grid element carried
 22.8% of the technology LEF's DC current limit, a Metal1 rail, against 60%
-allowed (sign-off IR and ``check-em``, run ``closure-6``). Over all 17 power
+allowed (sign-off IR and ``check-em``, run ``closure-7``). Over all 17 power
 windows the worst drop was 0.401% of VDD at 1.25 times the power (pass B) and
-the worst element 25.5% (records closure-6_ir and closure-6_em).
+the worst element 25.5% (records closure-7_ir and closure-7_em).
 
 Power-up and reset
 ------------------
@@ -325,10 +325,10 @@ pins, from the interface specification, Timing at the pins:
      - a level, high while an enabled IRQ_STATUS bit is set, settled within one core period
 
 The worst port paths of the ``func`` mode all start at ``spi_cs_n`` or end at
-``irq``. Their slack, from the hand-off check on run ``closure-6`` (physical
+``irq``. Their slack, from the hand-off check on run ``closure-7`` (physical
 netlist with the sign-off SPEF):
 
-.. list-table:: Slack at the pins in ns, ``func`` mode, run ``closure-6``
+.. list-table:: Slack at the pins in ns, ``func`` mode, run ``closure-7``
    :header-rows: 1
 
    * - Corner
@@ -479,12 +479,11 @@ pad list against the database, the RTL's pad order and this document, the GDS
 and LEF in KLayout, both netlists in Icarus with the kit's cell models, the
 physical netlist with each SPEF in OpenSTA for every corner in ``func`` and
 for ``bist`` and ``shift`` at the slow corner, and each timing model on a
-board module that repeats the ``func`` SDC. On the views of run ``closure-6``
-(``make handoff`` and ``make handoff-check`` after its sign-off; the check's
-record names the run ``final``, the default label, since it ran without
-``HANDOFF_RUN``), it reported:
+board module that repeats the ``func`` SDC. On the views of run ``closure-7``
+(``make handoff`` and ``make handoff-check`` after its sign-off, both with
+``HANDOFF_RUN=closure-7``), it reported:
 
-.. list-table:: Hand-off check of run ``closure-6``
+.. list-table:: Hand-off check of run ``closure-7``
    :header-rows: 1
 
    * - View
@@ -529,10 +528,10 @@ Open items
 ----------
 
 The die is not signed off. The pad list, the supply currents and the hand-off
-views above come from run ``closure-6``, rebuilt from a clean checkout with the
-four-pass ECO, its clock trim and its smaller drivers (record
-runs/closure-6.rst). Its sign-off leaves one item open, a row of the tool, and
-one project check fails (check-trunk, two trunk segments at the minimum width).
+views above come from run ``closure-7``, rebuilt from a clean checkout with the
+four-pass ECO, its clock trim, its smaller drivers and the trunk widening
+(record runs/closure-7.rst). Its sign-off leaves one item open, a row of the
+tool, and every project check passes.
 Release the die only from a run that sign-off passes, and take every figure of
 this document from that run.
 
@@ -540,29 +539,27 @@ this document from that run.
    :header-rows: 1
 
    * - Item
-     - Run ``closure-5``
      - Run ``closure-6``
+     - Run ``closure-7``
      - Source
    * - Sign-off verdict
-     - SIGNOFF OPEN: electrical and routing (a tool row) open
+     - SIGNOFF OPEN: routing (a tool row) open; 27 checks pass
      - SIGNOFF OPEN: routing (a tool row) open; 27 checks pass
      - sign-off
    * - Setup slack, slow corner, ``func``
-     - +0.154 ns (1 endpoint, the FFT's ``work1_din[11]``)
+     - +0.054 ns (1 endpoint, the FFT's ``work1_din[11]``)
      - +0.054 ns (the same path)
      - sign-off ``slack``
    * - Hold slack, slow and fast corners
-     - +0.195 ns, +0.083 ns
+     - +0.196 ns, +0.037 ns
      - +0.196 ns, +0.037 ns
      - sign-off ``slack``
    * - Slew and capacitance, slow corner
-     - 7 and 5 pins over, all behind two fanout buffers of the last ECO pass
-       (``fanout13601/X`` 763.5 fF against 600 fF; their loads' slew 2.65 ns
-       against 2.51 ns); no SRAM pin
+     - none, at every corner and mode
      - none, at every corner and mode
      - sign-off ``electrical``
    * - Combine-pass power, slow corner
-     - 24.27 mW
+     - 24.26 mW
      - 24.26 mW
      - sign-off ``power``
    * - IR drop, VDD
@@ -570,16 +567,16 @@ this document from that run.
      - 0.29% (3.12 mV)
      - sign-off ``ir``
    * - Clock insertion delay, skew
-     - 3.126 ns, skew 0.445 ns
+     - 3.101 ns, skew 0.450 ns
      - 3.101 ns, skew 0.450 ns
      - ``check-clock``
    * - Clock trunk width
-     - all 799 segments at twice the minimum width
      - 2 of 815 segments at the minimum width (fails), at the output of
        ``clock_gate_feed10913``
+     - all 815 segments at twice the minimum width or wider
      - ``check-trunk``
    * - Utilization
-     - 54.01% (fails the 54% bound)
+     - 53.60%
      - 53.60%
      - ``check-utilization``
    * - Idle standard-cell power

@@ -82,3 +82,9 @@ closure-6,release run,0.054,0.0,0.037,,0,848192
 trunk-fixed-trial,eco pass 1,-0.082,-0.6,-0.002,0,,
 trunk-fixed-trial-2,eco pass 1,-0.082,-0.6,-0.002,0,,
 trunk-shift-trial,trunk widening,,,,,,
+closure-7,eco pass 1,-0.088,-0.6,-0.013,0,,
+closure-7,eco pass 2,0.054,0.0,0.034,0,,
+closure-7,eco pass 3,0.052,0.0,0.034,0,,
+closure-7,eco pass 4,0.054,0.0,0.033,0,,
+closure-7,sign-off,0.054,0.0,0.037,,0,848192
+closure-7,release run,0.054,0.0,0.037,,0,848192

@@ -149,12 +149,17 @@ text_layer = add_layer("text", "#000000", "#000000")
 generator = pya.TextGenerator.default_generator()
 
 
-def write(text, left, bottom, size_um):
+def write(text, left, bottom, size_um, right=None):
     region = generator.text(text, dbu, size_um / generator.dheight())
+    # Shrink a line that would run past the given right edge
+    if right is not None and left + region.bbox().right > right:
+        size_um *= (right - left) / (left + region.bbox().right - left)
+        region = generator.text(text, dbu, size_um / generator.dheight())
     top.shapes(text_layer).insert(region.moved(left, bottom))
 
 
-write(f"Ilmenau-ACQ, run {run}: cells by unit, clk_core trunk", die.left, die.top + 110 * micron, 105)
+write(f"Ilmenau-ACQ, run {run}: cells by unit, clk_core trunk", die.left, die.top + 110 * micron, 105,
+      right=frame.right - margin)
 step = 150 * micron
 swatch = 90 * micron
 left = die.right + 90 * micron

@@ -4,13 +4,13 @@ Ilmenau-ACQ is a snapshot GNSS acquisition chip in IHP SG13G2. A host wakes it
 over SPI, it captures 16 ms of 2-bit I/Q samples from the RF front end, searches
 one GPS L1 C/A or BeiDou B1I satellite at one coarse Doppler bin, and reports
 code phase, Doppler sub-bin and data-bit alignment in an eight-entry peak list.
-The core runs at 106 MHz, holds 40,295 logic cells (run closure-6's netlist) and
+The core runs at 106 MHz, holds 40,295 logic cells (run closure-7's netlist) and
 13 SRAM macros, and is implemented flat in a 64-pad ring. Its headline target
 is supply electromigration, derated for 125 C and 15 years.
 
-![Cells by unit and the clk_core trunk, run closure-6](runs/closure-6_units.png)
+![Cells by unit and the clk_core trunk, run closure-7](runs/closure-7_units.png)
 
-The picture is the routed database of run closure-6 before fill
+The picture is the routed database of run closure-7 before fill
 (`make unit-picture`). The SRAMs stand in two columns against the west and east
 core edges, their pins facing 80 um channels. The engine (FFT, correlator and
 code generator) fills the north half of the central column and the combiner the
@@ -19,46 +19,44 @@ lies along the west edge of the column's north half, towards the front-end pads
 and the burst buffers. The clk_core trunk (red) runs from its pad on the west
 side, through a buffer at the core edge, to the clock gates at the centre and
 along the channels.
-The filled GDS of run closure-6 is in runs/closure-6_layout.png (`make picture`).
+The filled GDS of run closure-7 is in runs/closure-7_layout.png (`make picture`).
 
 ## Status
 
-The design is not signed off. The last whole run, closure-6, rebuilt every
+The design is not signed off. The last whole run, closure-7, rebuilt every
 stage from a clean checkout with an empty build folder and ran sign-off and the
-project checks on its result (record runs/closure-6.rst). Sign-off ended
-`SIGNOFF OPEN` with one item open, `top_layer`, a row of the tool: 27 checks
-pass, among them slack (setup +0.054 ns, hold +0.037 ns, every mode and
-corner), electrical (no slew, capacitance or fanout pin over), clocks, DRC,
-LVS, antenna, parasitics, equivalence, gate-level simulation with the BIST
-test, mutants, power (24.26 mW) and IR drop (VDD 0.29%).
+project checks on its result (record runs/closure-7.rst; `make signoff` from
+23:14 to 02:04 UTC, exit status 0). Sign-off ended `SIGNOFF OPEN` with one
+item open, `top_layer`, a row of the tool: 27 checks pass, among them slack
+(setup +0.054 ns, hold +0.037 ns, every mode and corner), electrical (no slew,
+capacitance or fanout pin over), clocks, DRC, LVS, antenna, parasitics,
+equivalence, gate-level simulation with the BIST test, mutants, power
+(24.26 mW) and IR drop (VDD 0.29%).
 
-The project checks on that run: check-em, check-clock (insertion 3.101 ns,
-skew 0.450 ns at the slow corner with the sign-off SPEF), check-idle-power
-(9.1%), check-utilization (53.60%, in its 50% to 54% band), check-top-layer,
-power-windows (17 windows), scan-shift-sim, reset-xcheck and bist-netlist
-pass. check-trunk fails on 2 of 815 clk_core trunk segments, a 3.1 um jog and
-a 1.2 um stub at the output of one trunk buffer (`clock_gate_feed10913`), left
-at the minimum width: an ECO pass's detailed route moved that access beside
-the Q pin of an abutting register, and the trunk widening could not widen it
-without a Metal2 spacing marker. Run closure-5 had all 799 segments wide. The
-item stands in signoff/pending with its cause; it has not been fixed in a run.
-A first-pass trial that held the trunk's wires fixed through the ECO's routes
-kept the access in place, but the trunk widening then failed on its database
+Every project check passes on that run: check-em, check-trunk (all 815
+clk_core trunk segments at twice the minimum width or wider), check-clock
+(insertion 3.101 ns, skew 0.450 ns at the slow corner with the sign-off SPEF),
+check-idle-power (9.1%), check-utilization (53.60%, in its 50% to 54% band),
+check-top-layer, power-windows (17 windows), scan-shift-sim, reset-xcheck and
+bist-netlist. Run closure-6 had left two trunk segments narrow at one buffer's
+output; the trunk widening now moves such a segment's whole straight run
 (runs/eco.rst).
 
-Each open item stands in signoff/pending with its figure and cause:
-
-- Routing: `top_layer` is a row of the tool (it counts the 44 signal ports as
-  nets on TopMetal2, because each port's only pin is its bond pad);
-  check-top-layer stands in and passes.
-- check-trunk: the two narrow trunk segments above.
+The one open item stands in signoff/pending with its cause: `top_layer`, a
+row of the tool, which counts the 44 signal ports as nets on TopMetal2 because
+each port's only pin is its bond pad; check-top-layer stands in (no signal
+wire or via above Metal5, 44 ports on their bond pads) and passes. The tool's
+routing help says that ports count towards this limit, which the locked limits
+set at Metal5 for a die whose ports can only stand on TopMetal2 bond pads; it
+was tried again with signoff 1.6d on runs closure-3 and closure-6 with the
+same result.
 
 IR drop and supply electromigration, the headline, meet their limits with wide
 margins: sign-off's IR check passes, and over all 17 power windows the worst
 drop is 0.401% of VDD at 1.25 times the power (pass B) and the worst supply
 element carries 25.5% of its LEF limit at 1.25 times the current, a Metal1 row rail in pass B,
 against the 60% that the requirements allow for 125 C and 15 years
-(runs/closure-6_ir.rst, runs/closure-6_em.rst).
+(runs/closure-7_ir.rst, runs/closure-7_em.rst).
 
 The RTL is frozen at commit 9d4b003 (`git log -1 -- rtl`): a later RTL change
 needs a reason from a report, a review or a failing test, given in its commit.
@@ -69,23 +67,22 @@ utilization of the area that the SRAMs and their 30 um halos leave
 
 ## Release 1.0
 
-Release 1.0 is not made. Its run was run closure-6 (commit dac3a34, record
-runs/closure-6.rst): `make signoff` from a clean checkout ended with sign-off
-`SIGNOFF OPEN` (only the tool's `top_layer` row open) and check-trunk failing;
-`make handoff` built the 14 views and `make handoff-check` loaded each of them
-and passed; `signoff run signoff/acq_chip.toml --release` on the same build
-ended `SIGNOFF FAIL`, because the release bars let no pending row stand and
-`top_layer` failed there as in sign-off (28 checks passed). The pad list, the
-supply currents and the hand-off check in doc/integration.rst come from
-closure-6. Open items: the `top_layer` tool row (check-top-layer stands in and
-passes) and check-trunk's two narrow trunk segments, each with its figure and
-cause under Status and in signoff/pending.
+Release 1.0 is not made. Its run was run closure-7 (commit 9d16bf1, record
+runs/closure-7.rst): `make signoff` from a clean checkout ended with sign-off
+`SIGNOFF OPEN` (only the tool's `top_layer` row open) and every project check
+passing; `make handoff` built the 14 views and `make handoff-check` loaded
+each of them and passed; `signoff run signoff/acq_chip.toml --release` on the
+same build ended `SIGNOFF FAIL`, because the release bars let no pending row
+stand and `top_layer` failed there as in sign-off (28 checks passed). The pad
+list, the supply currents and the hand-off check in doc/integration.rst come
+from closure-7. Open item: the `top_layer` tool row (check-top-layer stands in
+and passes), with its cause under Status and in signoff/pending.
 
 ## Targets
 
-Figures are from run closure-6 (clean checkout; flow of commit 621d831 to the
-finish stage, ECO on commit cb8b5cd, sign-off and project checks on commit
-dac3a34), unless the row names another run. Slow corner is 1.08 V, 125 C.
+Figures are from run closure-7 (clean checkout; flow of commit a09a8ac to the
+finish stage, ECO, trunk widening, sign-off and project checks on commit
+9d16bf1), unless the row names another run. Slow corner is 1.08 V, 125 C.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -94,7 +91,7 @@ dac3a34), unless the row names another run. Slow corner is 1.08 V, 125 C.
 | Search, one satellite at one bin | at most 580,000 cycles at 8 outputs | 556,072 | bench `test=workload` |
 | Static IR drop per rail at 1.25 x the power of each window | under 2% | worst window 0.401% (VDD, pass B) over 17 windows; sign-off `ir` passes on the combine pass (VDD 0.289%) | `power-windows`, sign-off `ir` |
 | Supply current density at 1.25 x each window's current | under 60% of the LEF DC limit | worst element 25.5% (a Metal1 row rail in pass B); straps 16.2%, pad connections 12.4%, via arrays 8.5%, ring 1.9% | `power-windows`, `check-em` |
-| Clock trunk width | at least 2 x minimum | 813 of 815 segments; 2 at the minimum width (fails; run closure-5: all 799) | `check-trunk` |
+| Clock trunk width | at least 2 x minimum | all 815 segments (run closure-6: 2 at the minimum width) | `check-trunk` |
 | Clock insertion delay, skew | under 3.5 ns, under 0.6 ns | 3.101 ns; skew 0.450 ns | `check-clock` |
 | Idle standard-cell power | under 15% of the combine pass | 9.1% | `check-idle-power` |
 | Memory BIST | passes on every macro in final-netlist simulation | BIST_PASS with BIST_RESULT clear on all 13 macros in the netlist simulation; sign-off `gatesim` passes the BIST test | `bist-netlist`, sign-off `gatesim` |
