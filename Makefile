@@ -23,6 +23,7 @@ unit:
 	bash tests/unit/combiner/run.sh
 	bash tests/unit/front/run.sh
 	bash tests/unit/control/run.sh
+	bash tests/unit/control/run.sh icarus
 
 # Run the top-level bench and mutants under sign-off
 bench:

@@ -47,14 +47,14 @@ Survivors
      - BUF1's clock-gate test pin stuck at 1 (pin ``SCE`` of
        ``u_core.u_buf1.u_macro_gate.gate``)
      - The macro's clock then runs with ``A_MEN`` low, which costs only power
-       and changes no pin of the chip. Only a check inside the design sees it
-       (see below).
+       and changes no pin of the chip. Only a check inside the design sees it:
+       the control bench's SRAM clock check (below).
    * - 90
      - the BIST done flag without its reset (``u_core.u_mbist.done``)
      - Only the sequencer reads it, in its BIST state, and the BIST clock's
        first edge clears it at the edge that enters that state. Only a
-       four-state check inside the design sees it (see below), and
-       ``reset-xcheck`` checks outputs only.
+       four-state check inside the design sees it: the control bench's reset
+       check in its Icarus run (below); ``reset-xcheck`` checks outputs only.
    * - 99
      - the code generator's taps reloaded every cycle
      - The taps follow the latched PRN, which changes only when a search is
@@ -88,6 +88,38 @@ the mutants check's netlist, and failed the design check::
 
 A four-state check of ``done`` needs a four-state simulator as well, which the
 bench's Verilator runs are not. The bench was left unchanged.
+
+Checks in the control bench
+---------------------------
+
+The control unit bench (``tests/unit/control``) reaches inside the design, so
+two checks there now see mutants 24 and 90, which the top-level bench cannot
+reach:
+
+- every SRAM's ``macro_clk`` may rise only in a cycle whose ``men`` or
+  ``bist_men`` was set before the core clock's edge, or with ``scan_en`` set;
+  the bench counts the edges of all 13 macros (235,610 in accesses, none
+  outside, on the RTL);
+- at the end of every chip reset, ``u_core.u_mbist.done`` is 0. The bench's
+  clocks now start at 10 ns, after the reset is applied, so that a register
+  that the reset does not clear keeps its unknown value into the first reset;
+  the bench's Icarus run, now part of ``make unit`` beside the Verilator run,
+  is the four-state check.
+
+Each mutant was applied by hand to a scratch copy of the RTL and run with
+``RTL_DIR`` set (``bash tests/unit/control/run.sh [icarus]``)::
+
+   mutant 24 (SCE of the 1024x64 wrappers' macro gate at 1), Verilator: FAIL, 3,143,620 macro clock edges outside an access (u_buf1 among them)
+   mutant 24, Icarus: FAIL, the same count
+   mutant 90 (done not reset), Icarus: FAIL, "BIST done flag is x at the end of a reset at 205.0 ns"
+   mutant 90, Verilator: PASS (two-state: the flag starts at 0)
+   RTL, Verilator and Icarus: PASS, 2,081 checks
+
+The scratch mutant 24 ties the test pin of the macro gate in every 1024x64
+wrapper (BUF0, BUF1 and the eight banks), a superset of the drawn mutant, which
+ties BUF1's alone; the check names each macro whose clock ran, BUF1 among
+them. Sign-off's mutants check runs the top-level bench only, so its draw
+still lists 24 and 90 as survivors.
 
 Not covered
 -----------

@@ -49,8 +49,16 @@ module tb_control;
   logic [31:0] value;
   logic [31:0] id_value;
 
-  always #(CORE_HALF) clk_core = ~clk_core;
-  always #(SAMPLE_HALF) clk_sample = ~clk_sample;
+  // Start the clocks once the reset is applied, as at power-up with the clocks
+  // held still, so that a register that the reset does not clear keeps its
+  // unknown value into the first reset for the four-state run
+  initial begin
+    #10;
+    fork
+      forever #(CORE_HALF) clk_core = ~clk_core;
+      forever #(SAMPLE_HALF) clk_sample = ~clk_sample;
+    join
+  end
 
   acq_chip dut (
     .clk_core   (clk_core),
@@ -232,6 +240,54 @@ module tb_control;
   always @(posedge dut.u_core.combiner_clk) combiner_edges++;
   always @(posedge dut.u_core.bist_clk) bist_edges++;
   always @(posedge dut.u_core.regs_clk) regs_edges++;
+
+  // Hold each SRAM's gated clock to its accesses
+  // Outside scan a macro's clock may rise only in a cycle whose access enable,
+  // functional or BIST, was set before the edge. Read at the core clock's edge,
+  // before the design's registers change, and 1 ns after it.
+  int macro_clock_faults = 0;
+  int macro_clock_edges = 0;
+
+`define MACRO_CLOCK_CHECK(unit) \
+  always @(posedge clk_core) begin : unit``_clock_check \
+    logic allowed; \
+    allowed = dut.u_core.unit.men || dut.u_core.unit.bist_men || scan_en; \
+    #1; \
+    if (dut.u_core.unit.macro_clk === 1'b1) begin \
+      macro_clock_edges++; \
+      if (!allowed) begin \
+        if (macro_clock_faults < 5) $display("macro clock of %s rose outside an access at %t", `"unit`", $time); \
+        macro_clock_faults++; \
+      end \
+    end \
+  end
+
+  `MACRO_CLOCK_CHECK(u_buf0)
+  `MACRO_CLOCK_CHECK(u_buf1)
+  `MACRO_CLOCK_CHECK(u_work0)
+  `MACRO_CLOCK_CHECK(u_work1)
+  `MACRO_CLOCK_CHECK(u_code)
+  `MACRO_CLOCK_CHECK(u_bank0)
+  `MACRO_CLOCK_CHECK(u_bank1)
+  `MACRO_CLOCK_CHECK(u_bank2)
+  `MACRO_CLOCK_CHECK(u_bank3)
+  `MACRO_CLOCK_CHECK(u_bank4)
+  `MACRO_CLOCK_CHECK(u_bank5)
+  `MACRO_CLOCK_CHECK(u_bank6)
+  `MACRO_CLOCK_CHECK(u_bank7)
+
+  // Check the BIST's done flag at the end of each chip reset
+  // Only a four-state simulator sees a flag that the reset does not clear; the
+  // Icarus run of this bench is that check.
+  int reset_releases = 0;
+  int done_faults = 0;
+  always @(posedge rst_n) begin
+    reset_releases++;
+    if (dut.u_core.u_mbist.done !== 1'b0) begin
+      $display("BIST done flag is %b at the end of a reset at %t", dut.u_core.u_mbist.done, $time);
+      done_faults++;
+    end
+  end
 
   int start_edges[5];
 
@@ -539,6 +595,11 @@ module tb_control;
     spi_write(NCO_WORD, 32'h0F0F_0F0F);
     expect_register("NCO_WORD written after reset", NCO_WORD, 32'h0F0F_0F0F);
 
+    $display("SRAM clock edges: %0d in accesses, %0d outside; %0d reset releases", macro_clock_edges - macro_clock_faults, macro_clock_faults, reset_releases);
+    check("SRAM clock edges outside an access", macro_clock_faults, 0);
+    check("SRAM clock edges seen", {31'd0, macro_clock_edges > 0}, 32'd1);
+    check("BIST done flag after each reset", done_faults, 0);
+    check("reset releases seen", {31'd0, reset_releases >= 2}, 32'd1);
     $display("%0d checks, %0d failures", checks, failures);
     if (failures != 0) begin
       $display("TEST FAILED");
