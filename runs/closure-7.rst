@@ -205,8 +205,9 @@ commit 9d16bf1:
 
 The release bars let no pending row stand, and ``top_layer``, the tool's row,
 failed as in the sign-off run; every other check passed, and its report's 218
-figures equal the sign-off run's but the RTL simulation's run time. Release 1.0 is
-therefore not made from this run either.
+figures equal the sign-off run's but the RTL simulation's run time. This run
+is Release 1.0, handed off with the ``top_layer`` tool row open and not signed
+off (README, Release 1.0).
 
 Open items and causes
 ---------------------

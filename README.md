@@ -67,16 +67,24 @@ utilization of the area that the SRAMs and their 30 um halos leave
 
 ## Release 1.0
 
-Release 1.0 is not made. Its run was run closure-7 (commit 9d16bf1, record
-runs/closure-7.rst): `make signoff` from a clean checkout ended with sign-off
-`SIGNOFF OPEN` (only the tool's `top_layer` row open) and every project check
-passing; `make handoff` built the 14 views and `make handoff-check` loaded
-each of them and passed; `signoff run signoff/acq_chip.toml --release` on the
-same build ended `SIGNOFF FAIL`, because the release bars let no pending row
-stand and `top_layer` failed there as in sign-off (28 checks passed). The pad
-list, the supply currents and the hand-off check in doc/integration.rst come
-from closure-7. Open item: the `top_layer` tool row (check-top-layer stands in
-and passes), with its cause under Status and in signoff/pending.
+Release 1.0 is run closure-7 on commit 9d16bf1 (record runs/closure-7.rst),
+handed off with one open item and not signed off. The verdicts, as they came
+on the same build:
+
+- `make signoff` from a clean checkout: exit status 0. Sign-off
+  `SIGNOFF OPEN`, with only the tool's `top_layer` row open (27 checks pass),
+  and every project check passes.
+- `make handoff`: the 14 views and their manifest; `make handoff-check`: PASS
+  (each view loaded as its user would load it).
+- `signoff run signoff/acq_chip.toml --release`: `SIGNOFF FAIL`, 28 checks
+  pass, failed `routing`, on `top_layer` alone: the release bars let no pending
+  row stand.
+
+The open item is the `top_layer` tool row (check-top-layer stands in and
+passes), with its cause under Status and in signoff/pending. The pad list, the
+supply currents and the hand-off check in doc/integration.rst come from this
+run. Later commits change records, tests, pictures and the pending list only,
+not the flow's inputs.
 
 ## Targets
 
