@@ -2,12 +2,14 @@
 
 SHELL := /bin/bash
 CONFIG = signoff/acq_chip.toml
+ECO_CONFIG = signoff/acq_chip_eco.toml
+ECO_DESIGN = eco/search_exponent/design.json
 SIGNOFF_THREADS ?= 8
 
-.PHONY: test model-test cases unit bench mutants early signoff clean
+.PHONY: test model-test cases unit bench eco-bench mutants early signoff signoff-1.0 clean
 
 # Run what CI runs
-test: model-test unit bench ci-flow early
+test: model-test unit bench eco-bench ci-flow early
 
 # Check the reference model against its known answers
 model-test:
@@ -29,19 +31,31 @@ unit:
 bench:
 	signoff run $(CONFIG) -j $(SIGNOFF_THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
+# Run the patched bench and its mutants under the ECO's sign-off
+eco-bench: eco-source
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/eco_bench
+
 # Judge constraints on the placed database
 early: place
 	signoff run $(CONFIG) -j $(SIGNOFF_THREADS) --early $(PLACED) --out build/signoff/early
 
-# Rebuild every stage to GDS with the ECO, then run sign-off and the project checks
-# The run renews runs/signoff.csv, which is committed with the figures it gives.
-signoff: eco
+# Rebuild release 1.0 and the search exponent ECO to GDS, then run sign-off and the
+# project checks on the ECO's database
+# The run renews the acq_chip_eco rows of runs/signoff.csv, which is committed with them.
+signoff: exponent-eco
+	status=0; \
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_THREADS) --record --out build/signoff/acq_chip_eco || status=1; \
+	$(MAKE) -f signoff/scripts.mk project-checks CHECK_RESULTS=$(EXPONENT_RESULTS) SIGNOFF_RUN=build/signoff/acq_chip_eco \
+	  DESIGN_JSON=$(ECO_DESIGN) || status=1; \
+	exit $$status
+
+# Sign-off and the project checks of release 1.0's database
+signoff-1.0: eco
 	status=0; \
 	signoff run $(CONFIG) -j $(SIGNOFF_THREADS) --record --out build/signoff/acq_chip || status=1; \
-	if [ -f signoff/scripts.mk ]; then \
-	  $(MAKE) -f signoff/scripts.mk project-checks FLOW_VARIANT=$(ECO_VARIANT) || status=1; \
-	fi; \
+	$(MAKE) -f signoff/scripts.mk project-checks FLOW_VARIANT=$(ECO_VARIANT) || status=1; \
 	exit $$status
 
 include flow/flow.mk
 include flow/handoff.mk
+include flow/eco_search_exponent.mk

@@ -183,6 +183,16 @@ read-only registers, are ignored. Bits outside the listed fields read 0.
      - R
      - 0
      - 15:0 core cycles of the longest period of the last completed search
+   * - 0x0C
+     - SEARCH_EXPONENT (release 1.1)
+     - R
+     - 0
+     - 5:0 largest period exponent ``E_max`` of the last completed search
+   * - 0x0D
+     - REVISION (release 1.1)
+     - R
+     - 0x0101
+     - 15:8 major, 7:0 minor release number
    * - 0x10 + 2e
      - PEAK_MAG (e = 0 to 7)
      - R
@@ -203,6 +213,18 @@ cycles, 23,736, so PERIOD_CYCLES reads 23,736 after every completed search.
 ``irq`` is high while any bit is set in both
 IRQ_STATUS and IRQ_ENABLE. Entry 0 of the peak list is the strongest.
 
+SEARCH_EXPONENT and REVISION are present from release 1.1. Release 1.0 reads 0
+at both addresses, so a REVISION of 0 tells you that the chip is release 1.0.
+SEARCH_EXPONENT behaves as the peak list does: it reads 0 from the start of a
+search until its end, takes ``E_max`` in the cycle in which SEARCH_DONE is set,
+and is cleared by ``rst_n`` and ENGINE_RESET, so an aborted search leaves 0.
+
+Every magnitude ``M`` of a search is scaled by ``2^-E_max`` of that search (one
+step of ``E_max`` is a factor of two in ``M``). To compare the peaks of two
+searches, for example of two coarse Doppler bins of one capture, compare
+``M * 2^E_max``, or shift the ``M`` of the search with the smaller exponent
+right by the difference of the two exponents.
+
 Operations
 ----------
 
@@ -219,8 +241,8 @@ The host starts one operation at a time with a write to COMMAND.
 * SEARCH latches SEARCH_CONFIG and NCO_WORD, clears SEARCH_DONE, builds the
   code spectrum, correlates the 16 periods and runs the combine pass. At the
   end it sets SEARCH_DONE in STATUS and in IRQ_STATUS, and updates
-  SEARCH_CYCLES, PERIOD_CYCLES and the peak list. The peak list is cleared
-  when the search starts.
+  SEARCH_CYCLES, PERIOD_CYCLES, the peak list and SEARCH_EXPONENT. The peak
+  list and SEARCH_EXPONENT are cleared when the search starts.
 * BIST runs March C- on each of the 13 macros in turn. It clears BIST_DONE and
   BIST_PASS when it starts. At the end it sets BIST_DONE in STATUS and
   IRQ_STATUS, BIST_PASS when no macro failed, and BIST_RESULT, which keeps its
@@ -262,7 +284,7 @@ the ERROR bit of each.
      - the bit stays set
    * - a register read during a search
      - allowed; STATUS, PHASE and PERIOD show the progress, the peak list
-       reads as cleared until the search ends
+       and SEARCH_EXPONENT read as cleared until the search ends
 
 Resets
 ------
@@ -284,8 +306,8 @@ Resets
        a running search or BIST goes on
    * - RESET.ENGINE_RESET
      - aborts a search, clears SEARCH_BUSY, SEARCH_DONE, the peak list,
-       SEARCH_CYCLES and PERIOD_CYCLES; no SEARCH_DONE event; a capture or
-       BIST goes on
+       SEARCH_CYCLES, PERIOD_CYCLES and SEARCH_EXPONENT; no SEARCH_DONE event;
+       a capture or BIST goes on
 
 No port accepts a transfer while the logic behind it is in reset. Samples are
 not stored while CAPTURE_RESET is 1 or the sample domain is in reset. The

@@ -266,6 +266,14 @@ cycles at 16 outputs, 160 at 8). The wrapper's output register must therefore
 hold its data until the next read. ``done`` follows ``start`` by 81,971 cycles
 at 16 outputs and 163,891 at 8.
 
+From release 1.1, ``E_max`` is an output of ``acq_combiner``. Its register
+``exponent_max`` takes the largest ``E_p`` during the exponent scan at the
+start of the pass and holds it until the scan of the next pass, so it is
+stable when the search ends. ``acq_regs`` copies it into SEARCH_EXPONENT in
+the cycle in which ``search_done_event`` sets SEARCH_DONE, clears it on
+``search_start_event``, and resets it with ``engine_rst_n``, which follows
+``rst_n`` and ENGINE_RESET. The interface specification gives the register.
+
 Memories
 --------
 

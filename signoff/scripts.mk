@@ -23,8 +23,9 @@ EM_TECH_LEF ?= $(CHECK_KIT)/lef/sg13g2_tech.lef
 UTILIZATION_FROZEN ?= 1
 UTILIZATION_HALO ?= $(shell sed -n 's/^export ACQ_HALO *?*= *//p' flow/config.mk)
 
-# Sources and bench as design.json lists them
-design_list = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))$(1)))')
+# Sources and bench as the design description lists them
+DESIGN_JSON ?= design.json
+design_list = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))$(1)))')
 RTL_FILES ?= $(call design_list,["files"])
 BENCH_FILES ?= $(call design_list,["bench"]["files"])
 

@@ -1,0 +1,80 @@
+# Release 1.1: search exponent ECO on the final database of release 1.0
+
+EXPONENT_PATCHES = $(sort $(wildcard eco/search_exponent/*.patch))
+EXPONENT_SOURCE = build/eco/search_exponent
+EXPONENT_VARIANT = search_exponent
+EXPONENT_SYNTH = $(FLOW_WORK)/results/ihp-sg13g2/acq_chip/$(EXPONENT_VARIANT)
+EXPONENT_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/acq_chip/$(EXPONENT_VARIANT)_eco
+EXPONENT_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/acq_chip/$(EXPONENT_VARIANT)_eco
+EXPONENT_LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/acq_chip/$(EXPONENT_VARIANT)_eco
+
+.PHONY: eco-source eco-synth
+
+# Copy the design and apply the patch set
+# The copy is replaced only when its content changes, so that a rebuilt checkout does
+# not synthesize it again.
+eco-source:
+	rm -rf $(EXPONENT_SOURCE).new
+	mkdir -p $(EXPONENT_SOURCE).new
+	cp -r rtl tb model tests design.json $(EXPONENT_SOURCE).new/
+	for patch in $(EXPONENT_PATCHES); do \
+	  echo "eco-source: applying $$patch"; \
+	  patch -p1 --no-backup-if-mismatch -s -d $(EXPONENT_SOURCE).new < $$patch || exit 1; \
+	done
+	find $(EXPONENT_SOURCE).new -name __pycache__ -prune -exec rm -rf {} +
+	if [ -d $(EXPONENT_SOURCE) ] && diff -r -q $(EXPONENT_SOURCE) $(EXPONENT_SOURCE).new >/dev/null; then \
+	  rm -rf $(EXPONENT_SOURCE).new; echo "eco-source: patched copy unchanged"; \
+	else \
+	  rm -rf $(EXPONENT_SOURCE); mv $(EXPONENT_SOURCE).new $(EXPONENT_SOURCE); echo "eco-source: patched copy renewed"; \
+	fi
+
+# Synthesize the patched RTL with the release's synthesis settings
+eco-synth: eco-source views
+	$(ORFS) FLOW_VARIANT=$(EXPONENT_VARIANT) ACQ_SOURCE=$(CURDIR)/$(EXPONENT_SOURCE) \
+	  $(EXPONENT_SYNTH)/1_2_yosys.v
+
+# Derive the patch from the synthesized netlist and the release's final database
+RELEASE_ODB = $(ECO_RESULTS)/6_final.odb
+EXPONENT_PATCH = $(EXPONENT_RESULTS)/patch.tsv
+EXPONENT_LIBS = $(KIT_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib $(KIT_LIB)/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+  $(FLOW_WORK)/views/RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C.lib \
+  $(FLOW_WORK)/views/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+EXPONENT_MARGINS = ECO_SETUP_MARGIN=0.0 ECO_HOLD_MARGIN=0.02
+
+.PHONY: exponent-eco exponent-stages exponent-patch exponent-route exponent-tail
+
+# Build release 1.0's database and the patched synthesis, then the ECO on them
+exponent-eco: eco eco-synth
+	$(MAKE) --no-print-directory exponent-stages
+
+exponent-stages: exponent-patch exponent-route exponent-tail
+
+exponent-patch:
+	mkdir -p $(EXPONENT_RESULTS) $(EXPONENT_REPORTS) $(EXPONENT_LOGS)
+	DUMP_ODB=$(RELEASE_ODB) DUMP_FILE=$(EXPONENT_RESULTS)/release.tsv openroad -no_init -exit flow/eco_dump.tcl
+	python3 flow/eco_patch.py --new $(EXPONENT_SYNTH)/1_2_yosys.v --dump $(EXPONENT_RESULTS)/release.tsv \
+	  --liberty $(EXPONENT_LIBS) --prefix eco_exponent --out $(EXPONENT_PATCH) 2>&1 | tee $(EXPONENT_LOGS)/6_0_patch.log; \
+	  test $${PIPESTATUS[0]} -eq 0
+
+# Apply the patch, place, repair and route the touched nets
+exponent-route:
+	cp $(EXPONENT_SYNTH)/1_2_yosys.v $(ECO_RESULTS)/mem.json $(ECO_RESULTS)/clock_period.txt $(EXPONENT_RESULTS)/
+	ECO_PASS=exponent ECO_DB=$(RELEASE_ODB) ECO_OUTPUT=$(EXPONENT_RESULTS) ECO_PATCH=$(EXPONENT_PATCH) ECO_PREFIX=eco_exponent \
+	  FLOW_REPORTS=$(EXPONENT_REPORTS) RCX_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules $(EXPONENT_MARGINS) \
+	  FILL_CELLS="$$(sed -n 's/^export FILL_CELLS = //p' flow/config.mk)" \
+	  $(ROUTING_LAYERS) openroad -threads $(FLOW_THREADS) -no_init -exit flow/eco_search_exponent.tcl 2>&1 | tee $(EXPONENT_LOGS)/6_0_exponent.log; \
+	  test $${PIPESTATUS[0]} -eq 0
+
+# The release's own tail: trunk widening, open nets, final views, seal ring and fill
+exponent-tail:
+	TRUNK_INPUT=$(EXPONENT_RESULTS)/6_1_exponent.odb TRUNK_OUTPUT=$(EXPONENT_RESULTS)/6_1_fill.odb TRUNK_REPORTS=$(EXPONENT_REPORTS) \
+	  $(ROUTING_LAYERS) openroad -threads $(FLOW_THREADS) -no_init -exit flow/trunk_widen.tcl 2>&1 | tee $(EXPONENT_LOGS)/6_0_trunk.log; \
+	  test $${PIPESTATUS[0]} -eq 0
+	OPENS_ODB=$(EXPONENT_RESULTS)/6_1_fill.odb openroad -no_init -exit flow/check_opens.tcl 2>&1 | tee $(EXPONENT_LOGS)/6_0_opens.log; \
+	  test $${PIPESTATUS[0]} -eq 0
+	$(ORFS) FLOW_VARIANT=$(EXPONENT_VARIANT)_eco do-6_report do-gds
+	$(call seal_and_fill,$(EXPONENT_RESULTS))
+	for corner in slow fast; do \
+	  FLOW_ODB=$(EXPONENT_RESULTS)/6_final.odb FLOW_REPORTS=$(EXPONENT_REPORTS) MODE=func STAGE=eco CORNER=$$corner \
+	    $(ROUTING_LAYERS) openroad -threads $(FLOW_THREADS) -no_init -exit flow/clock_report.tcl || exit 1; \
+	done
