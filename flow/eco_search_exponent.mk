@@ -41,7 +41,7 @@ EXPONENT_LIBS = $(KIT_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib $(KIT_LIB)/sg13g2_
   $(FLOW_WORK)/views/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
 EXPONENT_MARGINS = ECO_SETUP_MARGIN=0.0 ECO_HOLD_MARGIN=0.02
 
-.PHONY: exponent-eco exponent-stages exponent-patch exponent-route exponent-tail
+.PHONY: exponent-eco exponent-stages exponent-patch exponent-route exponent-tail exponent-repair
 
 # Build release 1.0's database and the patched synthesis, then the ECO on them
 exponent-eco: eco eco-synth
@@ -65,16 +65,36 @@ exponent-route:
 	  $(ROUTING_LAYERS) openroad -threads $(FLOW_THREADS) -no_init -exit flow/eco_search_exponent.tcl 2>&1 | tee $(EXPONENT_LOGS)/6_0_exponent.log; \
 	  test $${PIPESTATUS[0]} -eq 0
 
-# The release's own tail: trunk widening, open nets, final views, seal ring and fill
+# The release's own tail: trunk widening and open nets, a last repair pass if the
+# extraction shows negative slack, then the final views, seal ring and fill
+define exponent_trunk
+	TRUNK_INPUT=$(1) TRUNK_OUTPUT=$(2) TRUNK_REPORTS=$(EXPONENT_REPORTS) \
+	  $(ROUTING_LAYERS) openroad -threads $(FLOW_THREADS) -no_init -exit flow/trunk_widen.tcl 2>&1 | tee $(EXPONENT_LOGS)/6_0_$(3).log; \
+	  test $${PIPESTATUS[0]} -eq 0
+	OPENS_ODB=$(2) openroad -no_init -exit flow/check_opens.tcl 2>&1 | tee $(EXPONENT_LOGS)/6_0_$(3)_opens.log; \
+	  test $${PIPESTATUS[0]} -eq 0
+endef
 exponent-tail:
-	TRUNK_INPUT=$(EXPONENT_RESULTS)/6_1_exponent.odb TRUNK_OUTPUT=$(EXPONENT_RESULTS)/6_1_fill.odb TRUNK_REPORTS=$(EXPONENT_REPORTS) \
-	  $(ROUTING_LAYERS) openroad -threads $(FLOW_THREADS) -no_init -exit flow/trunk_widen.tcl 2>&1 | tee $(EXPONENT_LOGS)/6_0_trunk.log; \
-	  test $${PIPESTATUS[0]} -eq 0
-	OPENS_ODB=$(EXPONENT_RESULTS)/6_1_fill.odb openroad -no_init -exit flow/check_opens.tcl 2>&1 | tee $(EXPONENT_LOGS)/6_0_opens.log; \
-	  test $${PIPESTATUS[0]} -eq 0
+	$(call exponent_trunk,$(EXPONENT_RESULTS)/6_1_exponent.odb,$(EXPONENT_RESULTS)/6_1_trunk.odb,trunk)
+	SLACK_ODB=$(EXPONENT_RESULTS)/6_1_trunk.odb SLACK_SPEF=$(EXPONENT_RESULTS)/trunk.spef \
+	  RCX_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules \
+	  openroad -threads $(FLOW_THREADS) -no_init -exit flow/eco_slack_check.tcl 2>&1 | tee $(EXPONENT_LOGS)/6_0_slack.log; \
+	  status=$${PIPESTATUS[0]}; \
+	  if [ $$status -eq 3 ]; then $(MAKE) --no-print-directory exponent-repair || exit 1; \
+	  elif [ $$status -eq 0 ]; then cp $(EXPONENT_RESULTS)/6_1_trunk.odb $(EXPONENT_RESULTS)/6_1_fill.odb; \
+	  else exit 1; fi
 	$(ORFS) FLOW_VARIANT=$(EXPONENT_VARIANT)_eco do-6_report do-gds
 	$(call seal_and_fill,$(EXPONENT_RESULTS))
 	for corner in slow fast; do \
 	  FLOW_ODB=$(EXPONENT_RESULTS)/6_final.odb FLOW_REPORTS=$(EXPONENT_REPORTS) MODE=func STAGE=eco CORNER=$$corner \
 	    $(ROUTING_LAYERS) openroad -threads $(FLOW_THREADS) -no_init -exit flow/clock_report.tcl || exit 1; \
 	done
+
+# A last repair pass of the release's ECO script, then the trunk widening again
+exponent-repair:
+	ECO_PASS=exponent_repair ECO_DB=$(EXPONENT_RESULTS)/6_1_trunk.odb ECO_OUTPUT=$(EXPONENT_RESULTS) FLOW_REPORTS=$(EXPONENT_REPORTS) \
+	  RCX_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules \
+	  $(foreach name,SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN FILL_CELLS,$(name)="$$(sed -n 's/^export $(name) = //p' flow/config.mk)") \
+	  $(ROUTING_LAYERS) openroad -threads $(FLOW_THREADS) -no_init -exit flow/eco.tcl 2>&1 | tee $(EXPONENT_LOGS)/6_0_repair.log; \
+	  test $${PIPESTATUS[0]} -eq 0
+	$(call exponent_trunk,$(EXPONENT_RESULTS)/6_1_exponent_repair.odb,$(EXPONENT_RESULTS)/6_1_fill.odb,trunk_repair)
