@@ -31,8 +31,10 @@ unit:
 bench:
 	signoff run $(CONFIG) -j $(SIGNOFF_THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
-# Run the patched bench and its mutants under the ECO's sign-off
+# Run the patched model's self-test, then the patched bench and its mutants under the
+# ECO's sign-off
 eco-bench: eco-source
+	python3 $(EXPONENT_SOURCE)/tests/test_model.py
 	signoff run $(ECO_CONFIG) -j $(SIGNOFF_THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/eco_bench
 
 # Judge constraints on the placed database

@@ -11,8 +11,8 @@ EXPONENT_LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/acq_chip/$(EXPONENT_VARIANT)_eco
 .PHONY: eco-source eco-synth
 
 # Copy the design and apply the patch set
-# The copy is replaced only when its content changes, so that a rebuilt checkout does
-# not synthesize it again.
+# Only files whose content changed are replaced, so that a rebuilt checkout does not
+# synthesize the copy again.
 eco-source:
 	rm -rf $(EXPONENT_SOURCE).new
 	mkdir -p $(EXPONENT_SOURCE).new
@@ -22,11 +22,9 @@ eco-source:
 	  patch -p1 --no-backup-if-mismatch -s -d $(EXPONENT_SOURCE).new < $$patch || exit 1; \
 	done
 	find $(EXPONENT_SOURCE).new -name __pycache__ -prune -exec rm -rf {} +
-	if [ -d $(EXPONENT_SOURCE) ] && diff -r -q $(EXPONENT_SOURCE) $(EXPONENT_SOURCE).new >/dev/null; then \
-	  rm -rf $(EXPONENT_SOURCE).new; echo "eco-source: patched copy unchanged"; \
-	else \
-	  rm -rf $(EXPONENT_SOURCE); mv $(EXPONENT_SOURCE).new $(EXPONENT_SOURCE); echo "eco-source: patched copy renewed"; \
-	fi
+	mkdir -p $(EXPONENT_SOURCE)
+	changed=$$(rsync -rci --delete $(EXPONENT_SOURCE).new/ $(EXPONENT_SOURCE)/ | wc -l); \
+	  rm -rf $(EXPONENT_SOURCE).new; echo "eco-source: $$changed files of the patched copy renewed"
 
 # Synthesize the patched RTL with the release's synthesis settings
 eco-synth: eco-source views
