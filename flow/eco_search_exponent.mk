@@ -39,7 +39,7 @@ EXPONENT_LIBS = $(KIT_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib $(KIT_LIB)/sg13g2_
   $(FLOW_WORK)/views/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
 EXPONENT_MARGINS = ECO_SETUP_MARGIN=0.0 ECO_HOLD_MARGIN=0.02
 
-.PHONY: exponent-eco exponent-stages exponent-patch exponent-route exponent-tail exponent-repair
+.PHONY: exponent-eco exponent-stages exponent-patch exponent-route exponent-tail exponent-repair exponent-frozen
 
 # Build release 1.0's database and the patched synthesis, then the ECO on them
 exponent-eco: eco eco-synth
@@ -96,3 +96,7 @@ exponent-repair:
 	  $(ROUTING_LAYERS) openroad -threads $(FLOW_THREADS) -no_init -exit flow/eco.tcl 2>&1 | tee $(EXPONENT_LOGS)/6_0_repair.log; \
 	  test $${PIPESTATUS[0]} -eq 0
 	$(call exponent_trunk,$(EXPONENT_RESULTS)/6_1_exponent_repair.odb,$(EXPONENT_RESULTS)/6_1_fill.odb,trunk_repair)
+
+# Write the [frozen] exceptions of the ECO configuration from the patch
+exponent-frozen:
+	python3 flow/eco_frozen.py --patch $(EXPONENT_PATCH) --clock-buffer eco_exponent_clock --config $(ECO_CONFIG)
