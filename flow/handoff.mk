@@ -1,7 +1,8 @@
 # Hand-off views
 
-HANDOFF_RESULTS ?= build/flow/results/ihp-sg13g2/acq_chip/$(or $(ECO_VARIANT),final_eco)
-HANDOFF_SIGNOFF ?= build/signoff/acq_chip
+# Release 1.1: the search exponent ECO's database and its sign-off run
+HANDOFF_RESULTS ?= $(or $(EXPONENT_RESULTS),build/flow/results/ihp-sg13g2/acq_chip/search_exponent_eco)
+HANDOFF_SIGNOFF ?= build/signoff/acq_chip_eco
 HANDOFF_DIR ?= build/handoff
 HANDOFF_RUN ?= $(or $(FLOW_VARIANT),final)
 HANDOFF_THREADS ?= 3

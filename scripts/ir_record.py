@@ -1,6 +1,6 @@
 # Static drop tables for the run records
 #
-# Usage: python3 scripts/ir_record.py WORK [--config signoff/acq_chip.toml] [--scale 1.25]
+# Usage: python3 scripts/ir_record.py WORK [--config signoff/acq_chip_common.toml] [--scale 1.25]
 # WORK is the power-windows work folder (build/power_work/windows), whose ir_*.log hold
 # one line a rail and window from ir_windows.tcl. The script prints the feed points of
 # each rail from the sign-off configuration's [power.sources], then a table a rail of
@@ -18,7 +18,7 @@ LIMIT_PCT = 2.0
 
 parser = argparse.ArgumentParser()
 parser.add_argument("work")
-parser.add_argument("--config", default="signoff/acq_chip.toml")
+parser.add_argument("--config", default="signoff/acq_chip_common.toml")
 parser.add_argument("--scale", type=float, default=1.25)
 arguments = parser.parse_args()
 

@@ -186,7 +186,9 @@ int main(int argc, char** argv) {
         model->eval();
         const uint64_t now = context->time();
         if (inside) counter.sample(now);
-        if (inside && now >= static_cast<uint64_t>(windows[next].to_ns * units_per_ns)) {
+        // A FIGURE line rounds its time to the nearest ns, so a window that ends with the
+        // run may close up to half a nanosecond after the run's last step.
+        if (inside && now + units_per_ns / 2 >= windows[next].to_ns * units_per_ns) {
             const std::string file = folder + "/" + windows[next].name + ".counts";
             if (!counter.end(now, file, units_per_ns)) {
                 std::printf("power_window: cannot write %s\n", file.c_str());

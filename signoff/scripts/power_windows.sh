@@ -5,7 +5,7 @@ set -uo pipefail
 here=$(cd "$(dirname "$0")" && pwd)
 work=${POWER_WORK:-build/power_work/windows}
 threads=${POWER_THREADS:-4}
-config=${POWER_CONFIG:-signoff/acq_chip.toml}
+config=${POWER_CONFIG:-signoff/acq_chip_common.toml}
 volts=${POWER_VOLTS:-1.08}
 scale=${EM_SCALE:-1.25}
 drop_limit_pct=2.0
