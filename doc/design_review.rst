@@ -180,3 +180,79 @@ run that covers it. Bench runs are named by their plusargs.
        mid-capture, and the first command after each. ``test=beidou``
        captures and searches in the first frame after a CAPTURE_RESET and an
        ENGINE_RESET, and its peaks are checked against the model.
+
+Release 1.1, search exponent ECO
+--------------------------------
+
+The ECO that adds SEARCH_EXPONENT and REVISION was reviewed against the
+requirements, the plan and the released design, in five cases: a search and a
+read, an ENGINE_RESET abort, a read during a search, ``rst_n``, and two
+searches back to back. The RTL change held in all of them, since
+``exponent_max`` holds ``E_max`` from the end of the exponent scan until the
+next scan, and the start, done and reset events cannot fall in one cycle. The
+findings concern the ECO's method and its sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - E1
+     - The ECO's detailed route and antenna repair on the release database
+       reroute trunk nets without their non-default rule and leave untouched
+       ``clk_core`` nets open, as every repair pass of release 1.0 did. Ending
+       at fill and GDS, routing opens and check-trunk would fail, with
+       +0.054 ns of setup and +0.037 ns of hold to lose.
+     - serious
+     - The ECO ends with the release's own tail: the open-clock-net loop, the
+       trunk widening, the open-net check, extraction with a last repair pass
+       when slack is negative, then fill and GDS.
+     - Run exponent-1: 11 clock nets open after the first route, 0 after the
+       second; 0 of 55,654 nets open; sign-off ``routing`` opens and
+       ``slack`` (setup +0.053 ns, hold +0.033 ns), check-trunk and
+       check-clock on the ECO database.
+   * - E2
+     - Six new flip-flops on the SEARCH_CYCLES leaf take it from 5 to 8 sinks
+       to 11 to 14, over the Liberty fanout of 8, and placed by their
+       read-multiplexer loads they may lie outside the leaf's cluster.
+     - serious
+     - A leaf buffer of their own (``eco_exponent_clock``), a copy of a
+       neighbour's leaf buffer on the same branch of the register file's gated
+       clock, placed at the flip-flops' centre and listed under the
+       ``[frozen]`` exceptions.
+     - Run exponent-1: sign-off ``electrical`` and ``clocks``, check-clock.
+   * - E3
+     - Release 1.0 is not signed off, and the pending row
+       ``acq_chip:routing:top_layer`` does not match the level
+       ``acq_chip_eco``, so its 44 bond-pad ports would fail unlisted and the
+       run would end SIGNOFF FAIL.
+     - serious
+     - Release 1.1 starts from the final database, not a signed-off one. The
+       pending list has a 'tool:' row for ``acq_chip_eco:routing:top_layer``
+       with check-top-layer standing in on the ECO database, and the README
+       says whether release 1.1 is signed off.
+     - Run exponent-1: sign-off OPEN on that row alone; check-top-layer on the
+       ECO database.
+   * - E4
+     - After flat mapping the read-multiplexer nets keep no names, and the
+       release's ECO renamed nets, so cones cannot be found or joined by net
+       name.
+     - minor
+     - Cones are taken from the D pins of the changed read-data registers and
+       the new flip-flops, and joined by driver instance and pin: registers by
+       name (or, where synthesis renamed them, by their inputs), every other
+       net by its simulated function.
+     - Run exponent-1: sign-off ``equiv`` and ``rtl`` prove every point.
+   * - E5
+     - The database is filled and every cell locked, so the new cells have no
+       free sites, and edits made before the incremental global route starts
+       leave the edited nets without guides.
+     - minor
+     - The fillers are removed and the incremental global route is started
+       before the edits. It ends, with the touched nets' wires destroyed,
+       before the detailed route.
+     - Run exponent-1 record (runs/exponent-1.rst).

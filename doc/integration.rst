@@ -13,6 +13,26 @@ The die is one flat level, ``acq_chip``. Its figures here come from run
 sign-off run on that layout, which ended in SIGNOFF OPEN and is not a sign-off.
 A figure that will change with the final run says so.
 
+Releases
+--------
+
+Release 1.1 is release 1.0 with one functional ECO: two read-only registers,
+SEARCH_EXPONENT at 0x0C (the largest period exponent ``E_max`` of the last
+completed search) and REVISION at 0x0D (0x0101). With SEARCH_EXPONENT, a host
+that searches several coarse Doppler bins of one satellite from one capture
+can compare their peaks, as the interface specification describes. Release
+1.0 reads 0 at both addresses, so your software can tell the releases apart
+by reading REVISION: 0 is release 1.0, 0x0101 release 1.1. Nothing else at
+the pins or in the registers differs.
+
+The ECO was made on release 1.0's final routed database, with every pin, pad,
+macro, clock-tree cell and other placed cell where it was. It adds 176 cells
+(the six register flip-flops in the register file's scan chain, their own
+clock leaf buffer, the new read-multiplexer gates and 13 repair buffers) and
+removes 109 gates of the old read multiplexer (run exponent-1). The pad list,
+the pad frame, the supplies and the timing at the pins are therefore those of
+release 1.0, and the hand-off views below come from the ECO's database.
+
 Die and pad frame
 -----------------
 
@@ -413,10 +433,12 @@ simulation of run ``final`` (``bist-netlist``).
 Hand-off views
 --------------
 
-``make handoff`` writes these views into build/handoff from the ECO stage's
+``make handoff`` writes these views into build/handoff from release 1.1's
 final database (``HANDOFF_RESULTS``, by default
-build/flow/results/ihp-sg13g2/acq_chip/final_eco) and from the sign-off run
-on that database (``HANDOFF_SIGNOFF``, by default build/signoff/acq_chip). It
+build/flow/results/ihp-sg13g2/acq_chip/search_exponent_eco) and from the
+sign-off run on that database (``HANDOFF_SIGNOFF``, by default
+build/signoff/acq_chip_eco). Release 1.0's views come from
+build/flow/results/ihp-sg13g2/acq_chip/final_eco and build/signoff/acq_chip. It
 stops if the sign-off run's report names another database. It also writes
 manifest.csv with the size and SHA-256 of every view. The views are built,
 not committed.

@@ -126,3 +126,25 @@ Not covered
 
 No case leaves periods 0, 1, 6 or 9 at the largest exponent, so a stuck low bit
 of those periods' values would survive if the draw picked one.
+
+Release 1.1
+-----------
+
+Sign-off of ``acq_chip_eco`` draws its mutants from the patched RTL with the
+patched bench (run exponent-1, and CI). It catches 28 of 30 over all modules
+and 17 of 20 in control logic. Survivors 17, 24, 90 and 99 are those of
+release 1.0, above. Mutant 107 was proved equivalent in this draw and
+replaced by mutant 110, which survives: ``step == STEP_IDLE`` stuck at 0 in
+the correlator's record of the exponents and the longest period, so that
+neither is cleared when a search starts. Every search writes all 16
+exponents before the combine pass reads them, ``engine_rst_n`` clears both
+registers in an aborted search, and every period takes the same 23,736
+cycles, so the longest period of one search equals that of the next. No
+output can show the change, so 110 is taken as equivalent by reading the RTL;
+its proof was left undecided.
+
+No drawn mutant falls in the new register logic (SEARCH_EXPONENT's six
+flip-flops and the two read terms). Hand-edited bad designs stand in for it
+(runs/exponent-1.rst): each of them fails the patched bench. The cases give
+``E_max`` of 15 and 16 alone, so a SEARCH_EXPONENT bit 5 stuck at 0 would
+pass the bench.

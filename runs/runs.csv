@@ -88,3 +88,7 @@ closure-7,eco pass 3,0.052,0.0,0.034,0,,
 closure-7,eco pass 4,0.054,0.0,0.033,0,,
 closure-7,sign-off,0.054,0.0,0.037,,0,848192
 closure-7,release run,0.054,0.0,0.037,,0,848192
+exponent-1,eco placed,0.054,0.0,0.037,,,
+exponent-1,eco routed,0.053,0.0,0.028,0,,
+exponent-1,trunk widening,0.053,0.0,0.033,,,
+exponent-1,sign-off,0.053,0.0,0.033,,0,849117
