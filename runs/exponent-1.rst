@@ -141,6 +141,61 @@ Sign-off
      - 14.4 s (8 runs)
      - 18.4 s
 
+Project checks
+--------------
+
+``make -f signoff/scripts.mk project-checks`` on the ECO database and the
+sign-off run above, with the patched copy's design description, 07:25 to
+08:00 UTC. Two checks failed on this first pass, both in the project's own
+scripts, not in the design:
+
+- power-windows: ``no [power.sources] for VDD and VSS in
+  signoff/acq_chip.toml``. The feed points had moved with the other shared
+  settings into signoff/acq_chip_common.toml. The script and
+  ``scripts/ir_record.py`` now read that file.
+- check-idle-power: ``the run ended before window idle closed``. A FIGURE
+  line rounds its time to the nearest ns, and the patched bench's idle window
+  ended, by that figure, a fraction of a nanosecond after the run's last step
+  (the release bench's ended a fraction before it). The window counter now
+  closes a window up to half a nanosecond after the last step.
+
+Both were run again on the same database after the fix (08:24 to 08:45 UTC)
+and passed. The other eight passed on the first pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Release 1.0 (closure-7)
+     - exponent-1
+   * - check-em (combine pass, 1.25 x)
+     - 22.8%
+     - 22.8%
+   * - check-trunk
+     - all 815 segments wide
+     - all 813 segments wide
+   * - check-clock, slow corner
+     - 3.101 ns, skew 0.450 ns, 4,844 sinks
+     - 3.108 ns, skew 0.453 ns, 4,850 sinks
+   * - check-idle-power
+     - 9.1% (2.216 of 24.329 mW)
+     - 9.1% (2.219 of 24.335 mW)
+   * - power-windows, worst drop and element
+     - 0.401% (pass B), 25.5%
+     - 0.401% (pass B), 25.5%
+   * - check-utilization
+     - 53.60%
+     - 53.66% (849,117 um2)
+   * - check-top-layer, scan-shift-sim, reset-xcheck, bist-netlist
+     - pass
+     - pass (the six new flip-flops shift in their chain)
+
+``make handoff`` and ``make handoff-check`` ran on this database into a
+scratch folder. Every view loaded, and the check failed only on the pad list:
+the committed runs/pad_list.csv is release 1.0's, and one supply pad's
+current differs in the last digit (pad 7, 4.23 against 4.24 mA). ``make
+pad-list`` renews the committed list from the release database.
+
 The bench, coverage and mutants checks ran on the patched bench and RTL:
 coverage passes, mutants 28 of 30 and 17 of 20 in control logic. No drawn
 mutant falls in the new register logic, so the mutant figures say nothing about
