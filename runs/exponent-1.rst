@@ -104,6 +104,14 @@ Run
      - 3 min
      -
 
+The slack check of the tail (``flow/eco_slack_check.tcl``) was also run on a
+database with negative slack, run closure-7's database after its first repair
+pass, and asked for the last repair pass as it should::
+
+    eco slack: slow setup -0.088 ns, hold 0.072 ns
+    eco slack: fast setup 1.920 ns, hold -0.013 ns
+    eco slack: negative slack, a last repair pass follows
+
 Sign-off
 --------
 
