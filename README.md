@@ -23,47 +23,97 @@ The filled GDS of run closure-7 is in runs/closure-7_layout.png (`make picture`)
 
 ## Status
 
-The design is not signed off. The last whole run, closure-7, rebuilt every
-stage from a clean checkout with an empty build folder and ran sign-off and the
-project checks on its result (record runs/closure-7.rst; `make signoff` from
-23:14 to 02:04 UTC, exit status 0). Sign-off ended `SIGNOFF OPEN` with one
-item open, `top_layer`, a row of the tool: 27 checks pass, among them slack
-(setup +0.054 ns, hold +0.037 ns, every mode and corner), electrical (no slew,
-capacitance or fanout pin over), clocks, DRC, LVS, antenna, parasitics,
-equivalence, gate-level simulation with the BIST test, mutants, power
-(24.26 mW) and IR drop (VDD 0.29%).
+Release 1.1 is the current design: release 1.0 with the search exponent ECO,
+which adds the registers SEARCH_EXPONENT (0x0C) and REVISION (0x0D), made on
+release 1.0's final routed database. Neither release is signed off. On both,
+sign-off leaves one item open, `top_layer`, a row of the tool, and every
+project check passes.
 
-Every project check passes on that run: check-em, check-trunk (all 815
-clk_core trunk segments at twice the minimum width or wider), check-clock
-(insertion 3.101 ns, skew 0.450 ns at the slow corner with the sign-off SPEF),
-check-idle-power (9.1%), check-utilization (53.60%, in its 50% to 54% band),
-check-top-layer, power-windows (17 windows), scan-shift-sim, reset-xcheck and
-bist-netlist. Run closure-6 had left two trunk segments narrow at one buffer's
-output; the trunk widening now moves such a segment's whole straight run
-(runs/eco.rst).
-
-The one open item stands in signoff/pending with its cause: `top_layer`, a
-row of the tool, which counts the 44 signal ports as nets on TopMetal2 because
-each port's only pin is its bond pad; check-top-layer stands in (no signal
-wire or via above Metal5, 44 ports on their bond pads) and passes. The tool's
-routing help says that ports count towards this limit, which the locked limits
-set at Metal5 for a die whose ports can only stand on TopMetal2 bond pads; it
-was tried again with signoff 1.6d on runs closure-3 and closure-6 with the
-same result.
+The open item stands in signoff/pending for each level (`acq_chip` and
+`acq_chip_eco`) with its cause: the tool counts the 44 signal ports as nets on
+TopMetal2 because each port's only pin is its bond pad. check-top-layer stands
+in (no signal wire or via above Metal5, 44 ports on their bond pads) and
+passes. The tool's routing help says that ports count towards this limit,
+which the locked limits set at Metal5 for a die whose ports can only stand on
+TopMetal2 bond pads. It was tried again with signoff 1.6d on the layouts of
+runs closure-3, closure-6 and closure-7 with the same result.
 
 IR drop and supply electromigration, the headline, meet their limits with wide
-margins: sign-off's IR check passes, and over all 17 power windows the worst
-drop is 0.401% of VDD at 1.25 times the power (pass B) and the worst supply
-element carries 25.5% of its LEF limit at 1.25 times the current, a Metal1 row rail in pass B,
-against the 60% that the requirements allow for 125 C and 15 years
-(runs/closure-7_ir.rst, runs/closure-7_em.rst).
+margins on both releases: over all 17 power windows the worst drop is about
+0.4% of VDD at 1.25 times the power, and the worst supply element carries
+about a quarter of its LEF limit at 1.25 times the current, against the 60%
+that the requirements allow for 125 C and 15 years.
 
-The RTL is frozen at commit 9d4b003 (`git log -1 -- rtl`): a later RTL change
-needs a reason from a report, a review or a failing test, given in its commit.
-The outline is fixed at the same point: a core of 2271.84 x 2271.78 um
+The RTL of release 1.0 is frozen at commit 9d4b003 (`git log -1 -- rtl`), and
+its flow and database stay as they are: `make signoff-1.0` rebuilds them and
+signs them off as before. Release 1.1 changes no file in rtl/, tb/, model/ or
+tests/cases/. Its RTL, model, bench and case changes are the patch set in
+eco/search_exponent/, which `make eco-source` applies to a copy in the build
+folder. The outline is that of release 1.0: a core of 2271.84 x 2271.78 um
 (5,161,121 um2) in a die of 3150 x 3150 um (9,922,500 um2), set from 52%
 utilization of the area that the SRAMs and their 30 um halos leave
 (doc/plan.rst, Core size).
+
+## Release 1.1
+
+Release 1.1 is release 1.0 with the search exponent ECO, on commit c019515,
+and is not signed off. It adds two read-only registers, SEARCH_EXPONENT at
+0x0C (the largest period exponent ``E_max`` of the last completed search, by
+which every peak magnitude of that search is scaled) and REVISION at 0x0D
+(0x0101). Release 1.0 reads 0 at both. The change was made as a functional
+ECO on release 1.0's final routed database (doc/integration.rst, Releases):
+176 cells added, 109 removed, none moved, 765 nets rerouted, against a goal of
+at most 300 cells added and removed (run exponent-1, record
+runs/exponent-1.rst).
+
+The verdicts so far:
+
+- Run exponent-1 (`make exponent-patch exponent-route exponent-tail` on run
+  closure-7's final database, then sign-off and the project checks, on the
+  flow of commit 009d1db, whose flow inputs commit c019515 keeps):
+  sign-off `SIGNOFF OPEN`, 28 checks pass, only the `top_layer` tool row of
+  `acq_chip_eco` open. `equiv` and `rtl` prove every point, `frozen` passes.
+  Every project check passes (two of the project's own scripts failed on the
+  first pass and were fixed, as the record says). `make handoff` and
+  `make handoff-check` into a scratch folder: every view loads; the check
+  failed on the committed pad list alone (one supply pad's current, 4.23
+  against 4.24 mA), which `make pad-list` renews.
+- The clean release run, exponent-2 (`make signoff` from a clean checkout of
+  commit c019515, then `make handoff`, `make handoff-check` and
+  `signoff run signoff/acq_chip_eco.toml --release`), has not completed: it
+  is open, and release 1.1 is handed off on exponent-1's figures until it
+  has. runs/pad_list.csv is still release 1.0's.
+
+The open items: the `top_layer` tool row of level `acq_chip_eco` (the 44
+bond-pad ports, as in release 1.0), with check-top-layer standing in on the
+ECO database and passing; it stands in signoff/pending with its cause. The
+clean release run above. SEARCH_EXPONENT bit 5 is never 1 in the bench (the
+search cases give ``E_max`` of 15 and 16 alone), so a bit 5 stuck at 0 would
+pass it (runs/mutants.rst, Release 1.1).
+
+### Targets of release 1.1
+
+Figures are from run exponent-1 (the ECO, its sign-off and the project checks
+on run closure-7's final database), against release 1.0's run closure-7.
+Slow corner is 1.08 V, 125 C.
+
+| Target | Limit | Release 1.0 (closure-7) | Release 1.1 (exponent-1) | Source |
+|---|---|---|---|---|
+| Core clock, `func` and `bist`, slow corner with OCV | 106 MHz, setup and hold slack >= 0 | setup +0.054 ns; hold +0.196 / +0.135 / +0.037 ns (slow, typical, fast) | setup +0.053 ns; hold +0.187 / +0.130 / +0.033 ns | sign-off `slack` |
+| Recovery and removal, slow corner | >= 0 | recovery +0.443 ns, removal +0.858 ns | recovery +0.447 ns, removal +0.858 ns (fast +0.219 ns) | sign-off `slack` |
+| ECO size | at most 300 cells added and removed | | 176 added, 109 removed (285), 0 moved, 0 resized, 765 nets rerouted | sign-off `frozen` |
+| Period | at most 26,000 cycles | 23,736 | 23,736 | bench `test=workload` |
+| Search, one satellite at one bin | at most 580,000 cycles at 8 outputs | 556,072 | 556,072 | bench `test=workload` |
+| Static IR drop per rail at 1.25 x the power of each window | under 2% | worst window 0.401% (VDD, pass B) | worst window 0.401% (VDD, pass B); sign-off `ir` VDD 0.289% | `power-windows`, sign-off `ir` |
+| Supply current density at 1.25 x each window's current | under 60% of the LEF DC limit | worst element 25.5%; combine pass 22.8% | worst element 25.5%; combine pass 22.8% | `power-windows`, `check-em` |
+| Clock trunk width | at least 2 x minimum | all 815 segments | all 813 segments | `check-trunk` |
+| Clock insertion delay, skew | under 3.5 ns, under 0.6 ns | 3.101 ns, 0.450 ns (4,844 sinks) | 3.108 ns, 0.453 ns (4,850 sinks) | `check-clock` |
+| Idle standard-cell power | under 15% of the combine pass | 9.1% | 9.1% (2.219 of 24.335 mW) | `check-idle-power` |
+| Memory BIST | passes on every macro in final-netlist simulation | pass, 13 macros | pass, 13 macros | `bist-netlist`, sign-off `gatesim` |
+| Utilization | 52% of the area left by macros and halos | 53.60% | 53.66% (849,117 um2) | `check-utilization` |
+| Signal wiring above Metal5 | none but the 44 bond pads | none | none | `check-top-layer` |
+| Cells | about 31,000 (estimate) | 40,295 logic cells | 40,305 logic cells | sign-off `size` |
+| Combine-pass power, slow corner | | 24.26 mW | 24.27 mW | sign-off `power` |
 
 ## Release 1.0
 
@@ -83,10 +133,13 @@ on the same build:
 The open item is the `top_layer` tool row (check-top-layer stands in and
 passes), with its cause under Status and in signoff/pending. The pad list, the
 supply currents and the hand-off check in doc/integration.rst come from this
-run. Later commits change records, tests, pictures and the pending list only,
-not the flow's inputs.
+run. Later commits add release 1.1 beside it. Of release 1.0's inputs they
+change only the form of its sign-off configuration (its shared settings moved
+into signoff/acq_chip_common.toml, unchanged) and two project scripts
+(power-windows reads the feed points from that file, and a power window may
+close up to half a nanosecond after the run's last step).
 
-## Targets
+### Targets of release 1.0
 
 Figures are from run closure-7 (clean checkout; flow of commit a09a8ac to the
 finish stage, ECO, trunk widening, sign-off and project checks on commit
@@ -122,6 +175,7 @@ finish stage, ECO, trunk widening, sign-off and project checks on commit
 | constraints/ | one SDC per mode (`func`, `bist`, `shift`) |
 | flow/ | implementation scripts on OpenROAD-flow-scripts |
 | signoff/ | sign-off configuration, locked limits, pending items, project checks |
+| eco/search_exponent/ | release 1.1's patch set (RTL, model, bench, cases) and the design description of the patched copy |
 | runs/ | run table, run records, pad list, layout pictures |
 
 ## Tools
@@ -129,8 +183,11 @@ finish stage, ECO, trunk widening, sign-off and project checks on commit
 The project needs the installed `signoff` command (the sign-off), Yosys with
 `read_slang`, OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), Verilator 5,
 Icarus Verilog, KLayout, Python 3 with NumPy, and the IHP SG13G2 kit in
-`$PDK_ROOT`. Only `SIGNOFF PASS` from `signoff run signoff/acq_chip.toml`
-counts as signed off.
+`$PDK_ROOT`. Only `SIGNOFF PASS` counts as signed off: from
+`signoff run signoff/acq_chip_eco.toml` (level `acq_chip_eco`) for release 1.1,
+and from `signoff run signoff/acq_chip.toml` (level `acq_chip`) for release
+1.0. Both include the same locked limits, signoff/acq_chip.limits.toml, and
+the settings that the two share, signoff/acq_chip_common.toml.
 
 One sign-off item stands open for the command itself: its routing check counts
 the signal ports' bond pads, whose only pin is on TopMetal2, as signal nets
@@ -147,15 +204,19 @@ judged once on the whole die, with nothing to share out between levels.
 
 | Command | What it does |
 |---|---|
-| `make test` | what CI runs: model self-test, unit benches, bench, coverage and mutants under sign-off, flow through global placement with its checks, early sign-off on the placed database |
+| `make test` | what CI runs: model self-test, unit benches, bench, coverage and mutants under sign-off for both releases (the patched copy for release 1.1), flow through global placement with its checks, early sign-off on the placed database |
 | `make cases` | regenerate the bench cases in tests/cases from the model |
 | `make place` | synthesis, floorplan with pads, macros and grid, global placement |
 | `make cts`, `make route` | the clock tree, then global and detailed routing, each with its clock and slack report |
 | `make eco` | the finish stage with seal ring and fill, then the four ECO passes on the routed database (repair, clock trim, long-net and SRAM-input drivers) and a new GDS; `ECO_START=2`, `3` or `4` starts again at that pass |
 | `make picture` | the layout picture of the final GDS in runs/ |
 | `make unit-picture` | a picture of the routed database before fill, cells coloured by unit and the clk_core trunk drawn |
-| `make signoff` | the whole flow to GDS, then `signoff run` and the project checks |
-| `make -f signoff/scripts.mk project-checks` | the project's own checks on the final database and the last sign-off run |
-| `make handoff`, `make handoff-check` | the hand-off views in build/handoff/ with their manifest, then each view loaded as its user would |
+| `make eco-source`, `make eco-synth` | the patched copy of the design in build/eco/search_exponent, then its synthesis with the release's settings |
+| `make exponent-eco` | release 1.0's database (`make eco`), the patched synthesis, then the search exponent ECO on that database: patch, edit, placement, repair, incremental route, the release's tail, final views, seal ring and fill; `make exponent-stages` runs the ECO alone on existing inputs |
+| `make exponent-frozen` | writes the `[frozen]` exceptions of signoff/acq_chip_eco.toml from the ECO's patch |
+| `make signoff` | the whole flow to GDS with both ECOs, then `signoff run` of `acq_chip_eco` and the project checks on release 1.1's database |
+| `make signoff-1.0` | `signoff run` of `acq_chip` and the project checks on release 1.0's database |
+| `make -f signoff/scripts.mk project-checks` | the project's own checks on a final database and its sign-off run (`CHECK_RESULTS`, `SIGNOFF_RUN`, `DESIGN_JSON`) |
+| `make handoff`, `make handoff-check` | the hand-off views of release 1.1 in build/handoff/ with their manifest, then each view loaded as its user would |
 | `make pad-list` | runs/pad_list.csv from the final database |
 | `python3 scripts/ir_record.py build/power_work/windows`, `python3 scripts/em_record.py build/power_work/windows/em_elements.tsv` | the drop tables and the ten worst supply elements of each class for the IR and EM records, from the last power-windows check |
