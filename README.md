@@ -79,10 +79,13 @@ The verdicts so far:
   failed on the committed pad list alone (one supply pad's current, 4.23
   against 4.24 mA), which `make pad-list` renews.
 - The clean release run, exponent-2 (`make signoff` from a clean checkout of
-  commit c019515, then `make handoff`, `make handoff-check` and
-  `signoff run signoff/acq_chip_eco.toml --release`), has not completed: it
-  is open, and release 1.1 is handed off on exponent-1's figures until it
-  has. runs/pad_list.csv is still release 1.0's.
+  commit c019515, 2026-12-22): its sign-off of `acq_chip_eco` ended
+  `SIGNOFF OPEN`, 28 checks pass, only the `top_layer` tool row open, with
+  the same figures as exponent-1 (setup +0.053 ns, hold +0.033 ns,
+  eco_cells_changed 285, 849,117 um2, 24.27 mW). Its project checks,
+  `make handoff`, `make handoff-check` and the `--release` run had not
+  completed when the session's time ran out: they are open, and
+  runs/pad_list.csv is still release 1.0's.
 
 The open items: the `top_layer` tool row of level `acq_chip_eco` (the 44
 bond-pad ports, as in release 1.0), with check-top-layer standing in on the
