@@ -176,11 +176,11 @@ pass. The sign-off IR run reports the current of every grid resistor but not
 of each feed point, so these currents are derived: each is the sum over the
 grid resistors that leave the pad's feed points on their layer, and a north or
 south pad has one feed point on each piece of its split strap. The derived
-currents account for 21.37 mA of VDD (95.4%) and 22.07 mA of VSS (98.5%). The
+currents account for 21.38 mA of VDD (95.4%) and 22.08 mA of VSS (98.5%). The
 rest reaches the pads through the rails of the pad ring, which the current
 files do not tie to one pad.
 
-.. list-table:: Core supply pad currents in the combine pass, derived, run ``closure-7``
+.. list-table:: Core supply pad currents in the combine pass, derived, run ``exponent-2``
    :header-rows: 1
 
    * - Pad
@@ -193,8 +193,8 @@ files do not tie to one pad.
      - 2.31
    * - ``pad_vss_0``
      - west
-     - 4.23
-     - 5.29
+     - 4.24
+     - 5.30
    * - ``pad_vdd_1``
      - west
      - 0.56
