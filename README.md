@@ -8,7 +8,10 @@ The core runs at 106 MHz, holds 40,295 logic cells (run closure-7's netlist) and
 13 SRAM macros, and is implemented flat in a 64-pad ring. Its headline target
 is supply electromigration, derated for 125 C and 15 years.
 
-![Cells by unit and the clk_core trunk, run closure-7](runs/closure-7_units.png)
+![Cells by unit and the clk_core trunk, run exponent-2 (release 1.1)](runs/exponent-2_units.png)
+
+Release 1.1's routed database from run exponent-2 is in runs/exponent-2_units.png and,
+filled, runs/exponent-2_layout.png. Release 1.0's (run closure-7) is described below.
 
 The picture is the routed database of run closure-7 before fill
 (`make unit-picture`). The SRAMs stand in two columns against the west and east
@@ -83,9 +86,11 @@ The verdicts so far:
   `SIGNOFF OPEN`, 28 checks pass, only the `top_layer` tool row open, with
   the same figures as exponent-1 (setup +0.053 ns, hold +0.033 ns,
   eco_cells_changed 285, 849,117 um2, 24.27 mW). Its project checks,
-  `make handoff`, `make handoff-check` and the `--release` run had not
-  completed when the session's time ran out: they are open, and
-  runs/pad_list.csv is still release 1.0's.
+  `make pad-list` renewed runs/pad_list.csv (pad 7, 4.24 mA). `make handoff`
+  wrote the views; `make handoff-check` failed on the pad list alone, since
+  the integration notes still gave release 1.0's pad 7 current, now
+  corrected but not checked again. Its project checks and the `--release`
+  run had not completed: they are open (record runs/exponent-2.rst).
 
 The open items: the `top_layer` tool row of level `acq_chip_eco` (the 44
 bond-pad ports, as in release 1.0), with check-top-layer standing in on the
