@@ -147,4 +147,10 @@ No drawn mutant falls in the new register logic (SEARCH_EXPONENT's six
 flip-flops and the two read terms). Hand-edited bad designs stand in for it
 (runs/exponent-1.rst): each of them fails the patched bench. The cases give
 ``E_max`` of 15 and 16 alone, so a SEARCH_EXPONENT bit 5 stuck at 0 would
-pass the bench.
+pass the bench. scripts/exponent_probe.py ran the release 1.0 model on 36
+extreme captures (the no-edge GPS case at 60 and 90 dB-Hz, every constant
+sample, uniform random samples, and noiseless code-matched captures on every
+pair of sample values); the largest ``E_max`` of any was 18 (run of
+2026-12-22). Bit 5 (``E_max`` of 32 or more) may not be reachable from the
+sample pins at all, but that rests on a probe over chosen inputs, not on a
+proof, and the weakness stays listed.

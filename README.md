@@ -97,7 +97,8 @@ bond-pad ports, as in release 1.0), with check-top-layer standing in on the
 ECO database and passing; it stands in signoff/pending with its cause. The
 clean release run above. SEARCH_EXPONENT bit 5 is never 1 in the bench (the
 search cases give ``E_max`` of 15 and 16 alone), so a bit 5 stuck at 0 would
-pass it (runs/mutants.rst, Release 1.1).
+pass it; a probe of the model over 36 extreme captures reached at most 18
+(runs/mutants.rst, Release 1.1).
 
 ### Targets of release 1.1
 
