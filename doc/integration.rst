@@ -99,7 +99,7 @@ database disagree.
    4,west,105.0,888.0,pad_iovss_0,sg13g2_IOPadIOVss,IOVSS,ground,,I/O,I/O ground,yes,
    5,west,105.0,1040.0,pad_test_mode,sg13g2_IOPadIn,test_mode,in,,I/O,scan test mode (0 in operation),no,
    6,west,105.0,1192.0,pad_scan_en,sg13g2_IOPadIn,scan_en,in,,I/O,scan shift enable (0 in operation),no,
-   7,west,105.0,1344.0,pad_vss_0,sg13g2_IOPadVss,VSS,ground,,core,core ground,yes,4.23
+   7,west,105.0,1344.0,pad_vss_0,sg13g2_IOPadVss,VSS,ground,,core,core ground,yes,4.24
    8,west,105.0,1496.0,pad_rst_n,sg13g2_IOPadIn,rst_n,in,,I/O,chip reset active low,no,
    9,west,105.0,1648.0,pad_fe_q_1,sg13g2_IOPadIn,fe_q[1],in,,I/O,front-end Q sign,no,
    10,west,105.0,1800.0,pad_fe_q_0,sg13g2_IOPadIn,fe_q[0],in,,I/O,front-end Q magnitude,no,
@@ -168,8 +168,8 @@ The core supply VDD is 1.2 V, timed from 1.08 V (slow corner, 125 C) to
 supply pad. The core grid's IR drop and current density were judged with all
 twelve core pads feeding it.
 
-The core drew 24.26 mW in the combine pass, the peak workload, at the slow
-corner (sign-off power, run ``closure-7``), which is 22.4 mA in each of VDD and
+The core drew 24.27 mW in the combine pass, the peak workload, at the slow
+corner (sign-off power, run ``exponent-3``), which is 22.4 mA in each of VDD and
 VSS. The grid is sized for 1.25 times that load (design specification, Power
 grid). The table gives the current of each core supply pad in the combine
 pass. The sign-off IR run reports the current of every grid resistor but not
@@ -180,7 +180,7 @@ currents account for 21.38 mA of VDD (95.4%) and 22.08 mA of VSS (98.5%). The
 rest reaches the pads through the rails of the pad ring, which the current
 files do not tie to one pad.
 
-.. list-table:: Core supply pad currents in the combine pass, derived, run ``exponent-2``
+.. list-table:: Core supply pad currents in the combine pass, derived, runs ``exponent-2`` and ``exponent-3`` (the same figures)
    :header-rows: 1
 
    * - Pad
@@ -246,9 +246,10 @@ pads' own current out.
 The static drop at the combine pass was 3.12 mV (0.29%) on VDD and 2.29 mV
 (0.21%) on VSS, and at 1.25 times the load the worst grid element carried
 22.8% of the technology LEF's DC current limit, a Metal1 rail, against 60%
-allowed (sign-off IR and ``check-em``, run ``closure-7``). Over all 17 power
+allowed (sign-off IR and ``check-em``, run ``exponent-3``). Over all 17 power
 windows the worst drop was 0.401% of VDD at 1.25 times the power (pass B) and
-the worst element 25.5% (records closure-7_ir and closure-7_em).
+the worst element 25.5% (records exponent-3_ir and exponent-3_em; release
+1.0's run closure-7 gave the same worst figures).
 
 Power-up and reset
 ------------------
@@ -345,10 +346,10 @@ pins, from the interface specification, Timing at the pins:
      - a level, high while an enabled IRQ_STATUS bit is set, settled within one core period
 
 The worst port paths of the ``func`` mode all start at ``spi_cs_n`` or end at
-``irq``. Their slack, from the hand-off check on run ``closure-7`` (physical
+``irq``. Their slack, from the hand-off check on run ``exponent-3`` (physical
 netlist with the sign-off SPEF):
 
-.. list-table:: Slack at the pins in ns, ``func`` mode, run ``closure-7``
+.. list-table:: Slack at the pins in ns, ``func`` mode, run ``exponent-3``
    :header-rows: 1
 
    * - Corner
@@ -357,20 +358,20 @@ netlist with the sign-off SPEF):
      - ``irq``, setup
      - ``spi_cs_n`` to ``spi_miso``, hold
    * - slow
-     - 0.443
+     - 0.447
      - 0.858
-     - 1.924
-     - 23.142
+     - 1.937
+     - 23.139
    * - typical
-     - 1.375
-     - 0.450
-     - 5.059
-     - 21.777
+     - 1.379
+     - 0.446
+     - 5.065
+     - 21.775
    * - fast
-     - 1.916
-     - 0.225
-     - 6.469
-     - 21.173
+     - 1.919
+     - 0.219
+     - 6.486
+     - 21.171
 
 Every port path meets its constraint at every corner; run ``final`` had missed
 this removal by 0.010 ns at the fast corner.
@@ -501,11 +502,11 @@ pad list against the database, the RTL's pad order and this document, the GDS
 and LEF in KLayout, both netlists in Icarus with the kit's cell models, the
 physical netlist with each SPEF in OpenSTA for every corner in ``func`` and
 for ``bist`` and ``shift`` at the slow corner, and each timing model on a
-board module that repeats the ``func`` SDC. On the views of run ``closure-7``
+board module that repeats the ``func`` SDC. On the views of run ``exponent-3``
 (``make handoff`` and ``make handoff-check`` after its sign-off, both with
-``HANDOFF_RUN=closure-7``), it reported:
+``HANDOFF_RUN=exponent-3``), it reported:
 
-.. list-table:: Hand-off check of run ``closure-7``
+.. list-table:: Hand-off check of run ``exponent-3``
    :header-rows: 1
 
    * - View
@@ -525,60 +526,61 @@ board module that repeats the ``func`` SDC. On the views of run ``closure-7``
      - outline 3150 x 3150 um, obstructions on Metal1 to TopMetal2, 64 pins at the pad list's positions
    * - acq_chip.v
      - Icarus Verilog 13.0
-     - elaborated, 55,147 cell instances
+     - elaborated, 55,214 cell instances
    * - acq_chip_physical.v
      - Icarus Verilog 13.0
-     - elaborated, 135,041 cell instances
+     - elaborated, 135,049 cell instances
    * - netlist, SPEF, ``func`` SDC
      - OpenSTA 3.1.0
-     - worst setup slack 0.054, 1.375 and 1.916 ns and worst hold slack 0.196, 0.135 and 0.037 ns at the slow, typical and fast corners, every loaded net annotated
+     - worst setup slack 0.053, 1.379 and 1.919 ns and worst hold slack 0.187, 0.130 and 0.033 ns at the slow, typical and fast corners, every loaded net annotated
    * - netlist, SPEF, ``bist`` and ``shift`` SDC
      - OpenSTA 3.1.0
-     - slow corner, setup 0.054 and 0.497 ns, hold 0.196 ns in both
+     - slow corner, setup 0.053 and 0.440 ns, hold 0.187 and 0.188 ns
    * - timing models
      - OpenSTA 3.1.0
-     - 44 signal pins each, worst setup slack -0.599, 1.610 and 2.086 ns and worst hold slack 1.153, 0.635 and 0.348 ns at the slow, typical and fast corners
+     - 44 signal pins each, worst setup slack -0.602, 1.614 and 2.090 ns and worst hold slack 1.144, 0.632 and 0.343 ns at the slow, typical and fast corners
 
 The flat figures are those of the whole sign-off run. On the board the models
 differ from the flat netlist in two places. The ``irq`` arc carries the clock
-insertion delay that the flat constraint ignores (-0.599 ns against 1.924 ns
-at the slow corner). For ``spi_cs_n`` the model gives 0.348 ns of hold slack at
-the fast corner, where the netlist has a removal slack of 0.225 ns at the MISO
+insertion delay that the flat constraint ignores (-0.602 ns against 1.937 ns
+at the slow corner). For ``spi_cs_n`` the model gives 0.343 ns of hold slack at
+the fast corner, where the netlist has a removal slack of 0.219 ns at the MISO
 register. Use the netlist with SPEF wherever these two paths matter.
 
 Open items
 ----------
 
 The pad list, the supply currents and the hand-off views above are those of
-Release 1.0: run ``closure-7`` on commit 9d16bf1, rebuilt from a clean
-checkout with the four-pass ECO, its clock trim, its smaller drivers and the
-trunk widening (record runs/closure-7.rst). The die is not signed off. Its
-sign-off leaves one item open, ``top_layer``, a row of the tool: the check
-counts the 44 signal ports on their TopMetal2 bond pads as signal nets above
-Metal5. The project's check-top-layer stands in for it and finds no signal
-wire or via above Metal5. Every project check passes. The release run
-(``signoff run --release``) ended ``SIGNOFF FAIL`` on that row alone, since the
-release bars let no open row stand. A later release with a different result
-replaces every figure of this document.
+release 1.1: run ``exponent-3`` on commit 2b53c15, rebuilt from a clean
+checkout (release 1.0's flow with its four repair passes and trunk widening,
+then the search exponent ECO; record runs/exponent-3.rst). The die is not
+signed off. Its sign-off of level ``acq_chip_eco`` leaves one item open,
+``top_layer``, a row of the tool, as release 1.0's does: the check counts the
+44 signal ports on their TopMetal2 bond pads as signal nets above Metal5. The
+project's check-top-layer stands in for it and finds no signal wire or via
+above Metal5. Every project check passes. The release run (``signoff run
+--release``) ended ``SIGNOFF FAIL`` on that row alone, since the release bars
+let no open row stand. A later release with a different result replaces every
+figure of this document.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Run ``closure-6``
-     - Run ``closure-7``
+     - Release 1.0, run ``closure-7``
+     - Release 1.1, run ``exponent-3``
      - Source
    * - Sign-off verdict
      - SIGNOFF OPEN: routing (a tool row) open; 27 checks pass
-     - SIGNOFF OPEN: routing (a tool row) open; 27 checks pass
+     - SIGNOFF OPEN: routing (a tool row) open; 28 checks pass (``frozen`` added)
      - sign-off
    * - Setup slack, slow corner, ``func``
      - +0.054 ns (1 endpoint, the FFT's ``work1_din[11]``)
-     - +0.054 ns (the same path)
+     - +0.053 ns (the same endpoint)
      - sign-off ``slack``
    * - Hold slack, slow and fast corners
      - +0.196 ns, +0.037 ns
-     - +0.196 ns, +0.037 ns
+     - +0.187 ns, +0.033 ns
      - sign-off ``slack``
    * - Slew and capacitance, slow corner
      - none, at every corner and mode
@@ -586,7 +588,7 @@ replaces every figure of this document.
      - sign-off ``electrical``
    * - Combine-pass power, slow corner
      - 24.26 mW
-     - 24.26 mW
+     - 24.27 mW
      - sign-off ``power``
    * - IR drop, VDD
      - 0.29% (3.12 mV)
@@ -594,16 +596,15 @@ replaces every figure of this document.
      - sign-off ``ir``
    * - Clock insertion delay, skew
      - 3.101 ns, skew 0.450 ns
-     - 3.101 ns, skew 0.450 ns
+     - 3.108 ns, skew 0.453 ns
      - ``check-clock``
    * - Clock trunk width
-     - 2 of 815 segments at the minimum width (fails), at the output of
-       ``clock_gate_feed10913``
      - all 815 segments at twice the minimum width or wider
+     - all 813 segments at twice the minimum width or wider
      - ``check-trunk``
    * - Utilization
      - 53.60%
-     - 53.60%
+     - 53.66%
      - ``check-utilization``
    * - Idle standard-cell power
      - 9.1%

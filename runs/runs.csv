@@ -93,3 +93,4 @@ exponent-1,eco routed,0.053,0.0,0.028,0,,
 exponent-1,trunk widening,0.053,0.0,0.033,,,
 exponent-1,sign-off,0.053,0.0,0.033,,0,849117
 exponent-2,sign-off,0.053,0.0,0.033,,0,849117
+exponent-3,sign-off,0.053,0.0,0.033,,0,849117
