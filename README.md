@@ -8,10 +8,11 @@ The core runs at 106 MHz, holds 40,295 logic cells (run closure-7's netlist) and
 13 SRAM macros, and is implemented flat in a 64-pad ring. Its headline target
 is supply electromigration, derated for 125 C and 15 years.
 
-![Cells by unit and the clk_core trunk, run exponent-2 (release 1.1)](runs/exponent-2_units.png)
+![Cells by unit and the clk_core trunk, run exponent-3 (release 1.1)](runs/exponent-3_units.png)
 
-Release 1.1's routed database from run exponent-2 is in runs/exponent-2_units.png and,
-filled, runs/exponent-2_layout.png. Release 1.0's (run closure-7) is described below.
+Release 1.1's routed database from run exponent-3 is in runs/exponent-3_units.png and,
+filled, runs/exponent-2_layout.png (run exponent-3's layout picture came out byte for
+byte the same). Release 1.0's (run closure-7) is described below.
 
 The picture is the routed database of run closure-7 before fill
 (`make unit-picture`). The SRAMs stand in two columns against the west and east
@@ -39,7 +40,8 @@ in (no signal wire or via above Metal5, 44 ports on their bond pads) and
 passes. The tool's routing help says that ports count towards this limit,
 which the locked limits set at Metal5 for a die whose ports can only stand on
 TopMetal2 bond pads. It was tried again with signoff 1.6d on the layouts of
-runs closure-3, closure-6 and closure-7 with the same result.
+runs closure-3, closure-6, closure-7 and exponent-3 (both levels) with the same
+result.
 
 IR drop and supply electromigration, the headline, meet their limits with wide
 margins on both releases: over all 17 power windows the worst drop is about
@@ -50,7 +52,8 @@ that the requirements allow for 125 C and 15 years.
 The RTL of release 1.0 is frozen at commit 9d4b003 (`git log -1 -- rtl`), and
 its flow and database stay as they are: `make signoff-1.0` rebuilds them and
 signs them off as before. Release 1.1 changes no file in rtl/, tb/, model/ or
-tests/cases/. Its RTL, model, bench and case changes are the patch set in
+tests/cases/ (scripts/exponent_probe.py, a later probe of the model, changes
+none either). Its RTL, model, bench and case changes are the patch set in
 eco/search_exponent/, which `make eco-source` applies to a copy in the build
 folder. The outline is that of release 1.0: a core of 2271.84 x 2271.78 um
 (5,161,121 um2) in a die of 3150 x 3150 um (9,922,500 um2), set from 52%
@@ -59,54 +62,60 @@ utilization of the area that the SRAMs and their 30 um halos leave
 
 ## Release 1.1
 
-Release 1.1 is release 1.0 with the search exponent ECO, on commit c019515,
-and is not signed off. It adds two read-only registers, SEARCH_EXPONENT at
-0x0C (the largest period exponent ``E_max`` of the last completed search, by
-which every peak magnitude of that search is scaled) and REVISION at 0x0D
-(0x0101). Release 1.0 reads 0 at both. The change was made as a functional
-ECO on release 1.0's final routed database (doc/integration.rst, Releases):
-176 cells added, 109 removed, none moved, 765 nets rerouted, against a goal of
-at most 300 cells added and removed (run exponent-1, record
-runs/exponent-1.rst).
+Release 1.1 is release 1.0 with the search exponent ECO, on commit 2b53c15
+(run exponent-3; its design and flow inputs are those of commit c019515), and
+is not signed off. It adds two read-only registers, SEARCH_EXPONENT at 0x0C
+(the largest period exponent ``E_max`` of the last completed search, by which
+every peak magnitude of that search is scaled) and REVISION at 0x0D (0x0101).
+Release 1.0 reads 0 at both. The change was made as a functional ECO on
+release 1.0's final routed database (doc/integration.rst, Releases): 176 cells
+added, 109 removed, none moved or resized, 765 nets rerouted, against a goal
+of at most 300 cells added and removed (sign-off `frozen`, runs exponent-1 and
+exponent-3).
 
-The verdicts so far:
+The clean release run, exponent-3 (`make signoff` from a clean checkout of
+commit 2b53c15, build folder empty; record runs/exponent-3.rst), gave these
+verdicts, as they came on the same build:
 
-- Run exponent-1 (`make exponent-patch exponent-route exponent-tail` on run
-  closure-7's final database, then sign-off and the project checks, on the
-  flow of commit 009d1db, whose flow inputs commit c019515 keeps):
-  sign-off `SIGNOFF OPEN`, 28 checks pass, only the `top_layer` tool row of
-  `acq_chip_eco` open. `equiv` and `rtl` prove every point, `frozen` passes.
-  Every project check passes (two of the project's own scripts failed on the
-  first pass and were fixed, as the record says). `make handoff` and
-  `make handoff-check` into a scratch folder: every view loads; the check
-  failed on the committed pad list alone (one supply pad's current, 4.23
-  against 4.24 mA), which `make pad-list` renews.
-- The clean release run, exponent-2 (`make signoff` from a clean checkout of
-  commit c019515, 2026-12-22): its sign-off of `acq_chip_eco` ended
-  `SIGNOFF OPEN`, 28 checks pass, only the `top_layer` tool row open, with
-  the same figures as exponent-1 (setup +0.053 ns, hold +0.033 ns,
-  eco_cells_changed 285, 849,117 um2, 24.27 mW). Its project checks,
-  `make pad-list` renewed runs/pad_list.csv (pad 7, 4.24 mA). `make handoff`
-  wrote the views; `make handoff-check` failed on the pad list alone, since
-  the integration notes still gave release 1.0's pad 7 current, now
-  corrected but not checked again. Its project checks and the `--release`
-  run had not completed: they are open (record runs/exponent-2.rst).
+- Sign-off of `acq_chip_eco`: `SIGNOFF OPEN`, 28 checks pass, only the
+  `top_layer` tool row open. Its figures equal run exponent-1's and
+  exponent-2's (runs/signoff.csv unchanged).
+- `signoff run signoff/acq_chip_eco.toml --release`: `SIGNOFF FAIL`, 29
+  checks pass, failed `routing` on `top_layer` alone: the release bars let no
+  pending row stand.
+- Every project check on the ECO database passes (table below).
+- `make pad-list`: the same 64 pads and currents as run exponent-2.
+- `make handoff`: the 14 views; a first try, started before sign-off had
+  written its report, failed on the missing report and was run again.
+- `make handoff-check`: PASS, after a first try failed on the pad list alone
+  (the integration notes' full pad table still gave release 1.0's 4.23 mA for
+  pad 7; it now gives 4.24 mA).
+
+Earlier runs of the ECO: exponent-1 (on run closure-7's database, the
+development run; record runs/exponent-1.rst), with the same sign-off verdict
+and figures and every project check passing after two fixes to the project's
+own scripts; exponent-2 (a clean release run of commit c019515 that stopped
+before its project checks and release run; record runs/exponent-2.rst).
 
 The open items: the `top_layer` tool row of level `acq_chip_eco` (the 44
 bond-pad ports, as in release 1.0), with check-top-layer standing in on the
-ECO database and passing; it stands in signoff/pending with its cause. The
-clean release run above. SEARCH_EXPONENT bit 5 is never 1 in the bench (the
-search cases give ``E_max`` of 15 and 16 alone), so a bit 5 stuck at 0 would
-pass it; a probe of the model over 36 extreme captures reached at most 18
-(runs/mutants.rst, Release 1.1).
+ECO database and passing; it stands in signoff/pending with its cause, and was
+tried again on this run's release-1.0 database with signoff 1.6d, with the
+same 44 nets. SEARCH_EXPONENT bit 5 is never 1 in the bench (the search cases
+give ``E_max`` of 15 and 16 alone), so a bit 5 stuck at 0 would pass it; a
+probe of the model over 36 extreme captures reached at most 18
+(runs/mutants.rst, Release 1.1). Mutant 110 survives and is taken as
+equivalent by reading the RTL alone; its proof was left undecided (same
+record).
 
 ### Targets of release 1.1
 
-Figures are from run exponent-1 (the ECO, its sign-off and the project checks
-on run closure-7's final database), against release 1.0's run closure-7.
+Figures are from run exponent-3 (clean checkout of commit 2b53c15: release
+1.0's flow, the ECO, sign-off and the project checks), against release 1.0's
+run closure-7.
 Slow corner is 1.08 V, 125 C.
 
-| Target | Limit | Release 1.0 (closure-7) | Release 1.1 (exponent-1) | Source |
+| Target | Limit | Release 1.0 (closure-7) | Release 1.1 (exponent-3) | Source |
 |---|---|---|---|---|
 | Core clock, `func` and `bist`, slow corner with OCV | 106 MHz, setup and hold slack >= 0 | setup +0.054 ns; hold +0.196 / +0.135 / +0.037 ns (slow, typical, fast) | setup +0.053 ns; hold +0.187 / +0.130 / +0.033 ns | sign-off `slack` |
 | Recovery and removal, slow corner | >= 0 | recovery +0.443 ns, removal +0.858 ns | recovery +0.447 ns, removal +0.858 ns (fast +0.219 ns) | sign-off `slack` |
