@@ -214,7 +214,8 @@ findings concern the ECO's method and its sign-off.
      - Run exponent-1: 11 clock nets open after the first route, 0 after the
        second; 0 of 55,654 nets open; sign-off ``routing`` opens and
        ``slack`` (setup +0.053 ns, hold +0.033 ns), check-trunk and
-       check-clock on the ECO database.
+       check-clock on the ECO database; the clean release run exponent-3
+       gave the same verdicts and figures.
    * - E2
      - Six new flip-flops on the SEARCH_CYCLES leaf take it from 5 to 8 sinks
        to 11 to 14, over the Liberty fanout of 8, and placed by their
@@ -224,7 +225,8 @@ findings concern the ECO's method and its sign-off.
        neighbour's leaf buffer on the same branch of the register file's gated
        clock, placed at the flip-flops' centre and listed under the
        ``[frozen]`` exceptions.
-     - Run exponent-1: sign-off ``electrical`` and ``clocks``, check-clock.
+     - Runs exponent-1 and exponent-3: sign-off ``electrical`` and
+       ``clocks``, check-clock.
    * - E3
      - Release 1.0 is not signed off, and the pending row
        ``acq_chip:routing:top_layer`` does not match the level
@@ -235,8 +237,9 @@ findings concern the ECO's method and its sign-off.
        pending list has a 'tool:' row for ``acq_chip_eco:routing:top_layer``
        with check-top-layer standing in on the ECO database, and the README
        says whether release 1.1 is signed off.
-     - Run exponent-1: sign-off OPEN on that row alone; check-top-layer on the
-       ECO database.
+     - Runs exponent-1 and exponent-3: sign-off OPEN on that row alone;
+       check-top-layer on the ECO database. Exponent-3's release run ended
+       SIGNOFF FAIL on that row alone.
    * - E4
      - After flat mapping the read-multiplexer nets keep no names, and the
        release's ECO renamed nets, so cones cannot be found or joined by net
@@ -246,7 +249,8 @@ findings concern the ECO's method and its sign-off.
        the new flip-flops, and joined by driver instance and pin: registers by
        name (or, where synthesis renamed them, by their inputs), every other
        net by its simulated function.
-     - Run exponent-1: sign-off ``equiv`` and ``rtl`` prove every point.
+     - Runs exponent-1 and exponent-3: sign-off ``equiv`` and ``rtl`` prove
+       every point.
    * - E5
      - The database is filled and every cell locked, so the new cells have no
        free sites, and edits made before the incremental global route starts
