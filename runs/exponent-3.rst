@@ -78,7 +78,11 @@ Verdicts, as they came
        exponent-3_em); check-utilization PASS (53.66%); check-top-layer PASS
        (no signal wire or via above Metal5 in 55,698 nets, 44 ports on their
        bond pads); scan-shift-sim PASS (15 chains); reset-xcheck PASS (RTL
-       and netlist); bist-netlist still running when this record was first written.
+       and netlist); bist-netlist PASS (BIST_PASS set and BIST_RESULT clear
+       for all 13 macros on the netlist, with the patched bench). The
+       project checks ended ``project-checks: PASS`` at 21:38 UTC, 3 h 46 min
+       after the start. The exit status of ``make signoff`` was not captured;
+       its log ends without an error line.
 
 The ``lock`` check reads ``N/A`` in both sign-off runs, because the clean
 clone stands outside the project folder and finds no locked limits beside it.
