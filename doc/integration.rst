@@ -29,7 +29,7 @@ The ECO was made on release 1.0's final routed database, with every pin, pad,
 macro, clock-tree cell and other placed cell where it was. It adds 176 cells
 (the six register flip-flops in the register file's scan chain, their own
 clock leaf buffer, the new read-multiplexer gates and 13 repair buffers) and
-removes 109 gates of the old read multiplexer (run exponent-1). The pad list,
+removes 109 gates of the old read multiplexer (runs exponent-1 and exponent-3). The pad list,
 the pad frame, the supplies and the timing at the pins are therefore those of
 release 1.0, and the hand-off views below come from the ECO's database.
 
