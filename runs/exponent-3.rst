@@ -45,8 +45,8 @@ Verdicts, as they came
        against runs/signoff.csv), ``routing`` fails on the ``top_layer`` row
        alone, since the release bars let no open row stand. Exit 1.
    * - ``make unit-picture`` and ``make picture`` on the ECO database
-     - runs/exponent-3_units.png. The layout picture was byte for byte that of
-       run exponent-2 (runs/exponent-2_layout.png) and is not committed again.
+     - runs/exponent-3_units.png and runs/exponent-3_layout.png; the layout
+       picture is byte for byte that of run exponent-2.
    * - ``make pad-list HANDOFF_RUN=exponent-3``
      - PASS, 64 pads; the same rows as run exponent-2's list (pad 7,
        ``pad_vss_0``, 4.24 mA); only the header names the run.

@@ -11,8 +11,8 @@ is supply electromigration, derated for 125 C and 15 years.
 ![Cells by unit and the clk_core trunk, run exponent-3 (release 1.1)](runs/exponent-3_units.png)
 
 Release 1.1's routed database from run exponent-3 is in runs/exponent-3_units.png and,
-filled, runs/exponent-2_layout.png (run exponent-3's layout picture came out byte for
-byte the same). Release 1.0's (run closure-7) is described below.
+filled, runs/exponent-3_layout.png (`make picture`, byte for byte the same as run
+exponent-2's). Release 1.0's (run closure-7) is described below.
 
 The picture is the routed database of run closure-7 before fill
 (`make unit-picture`). The SRAMs stand in two columns against the west and east
@@ -92,7 +92,8 @@ verdicts, as they came on the same build:
   pad 7; it now gives 4.24 mA).
 
 Earlier runs of the ECO: exponent-1 (on run closure-7's database, the
-development run; record runs/exponent-1.rst), with the same sign-off verdict
+development run, on the flow of commit 009d1db, whose flow inputs commit
+c019515 keeps; record runs/exponent-1.rst), with the same sign-off verdict
 and figures and every project check passing after two fixes to the project's
 own scripts; exponent-2 (a clean release run of commit c019515 that stopped
 before its project checks and release run; record runs/exponent-2.rst).
