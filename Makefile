@@ -4,12 +4,13 @@ SHELL := /bin/bash
 CONFIG = signoff/acq_chip.toml
 ECO_CONFIG = signoff/acq_chip_eco.toml
 ECO_DESIGN = eco/search_exponent/design.json
+SPARE_CONFIG = signoff/acq_chip_spare.toml
 SIGNOFF_THREADS ?= 8
 
-.PHONY: test model-test cases unit bench eco-bench mutants early signoff signoff-1.0 clean
+.PHONY: test model-test cases unit bench eco-bench spare-bench mutants early signoff signoff-1.1 signoff-1.0 clean
 
 # Run what CI runs
-test: model-test unit bench eco-bench ci-flow early
+test: model-test unit bench eco-bench spare-bench ci-flow early
 
 # Check the reference model against its known answers
 model-test:
@@ -41,10 +42,22 @@ eco-bench: eco-source
 early: place
 	signoff run $(CONFIG) -j $(SIGNOFF_THREADS) --early $(PLACED) --out build/signoff/early
 
-# Rebuild release 1.0 and the search exponent ECO to GDS, then run sign-off and the
-# project checks on the ECO's database
-# The run renews the acq_chip_eco rows of runs/signoff.csv, which is committed with them.
-signoff: exponent-eco
+# Run the patched bench and its mutants under release 1.2's sign-off
+spare-bench: spare-source
+	signoff run $(SPARE_CONFIG) -j $(SIGNOFF_THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/spare_bench
+
+# Rebuild releases 1.0 and 1.1 and the spare cell ECO to GDS, then run sign-off and the
+# project checks on the release 1.2 database
+# The run renews the acq_chip_spare rows of runs/signoff.csv, which is committed with them.
+signoff: spare-eco
+	status=0; \
+	signoff run $(SPARE_CONFIG) -j $(SIGNOFF_THREADS) --record --out build/signoff/acq_chip_spare || status=1; \
+	$(MAKE) -f signoff/scripts.mk project-checks CHECK_RESULTS=$(SPARE_RESULTS) SIGNOFF_RUN=build/signoff/acq_chip_spare \
+	  DESIGN_JSON=$(SPARE_DESIGN) SPARE_FLOPS=24 REVISION_VALUE=$(REVISION_VALUE) RELEASE_CHECKS="check-spares check-revision" || status=1; \
+	exit $$status
+
+# Sign-off and the project checks of release 1.1's database
+signoff-1.1: exponent-eco
 	status=0; \
 	signoff run $(ECO_CONFIG) -j $(SIGNOFF_THREADS) --record --out build/signoff/acq_chip_eco || status=1; \
 	$(MAKE) -f signoff/scripts.mk project-checks CHECK_RESULTS=$(EXPONENT_RESULTS) SIGNOFF_RUN=build/signoff/acq_chip_eco \
@@ -61,3 +74,4 @@ signoff-1.0: eco
 include flow/flow.mk
 include flow/handoff.mk
 include flow/eco_search_exponent.mk
+include flow/eco_spare_cells.mk

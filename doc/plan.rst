@@ -835,6 +835,10 @@ the latest late arrival at a sink. Skew is the spread of arrivals within the
 late analysis and within the early analysis, and the wider one is judged. A
 sink behind an odd number of inverters is measured from the falling edge.
 Every clock net must carry parasitics, and every flip-flop must have a clock.
+Spare flip-flops (instances named ``spare_*``) have their clocks tied low, so
+they are left out of that count by name. Their number is printed and must equal
+``SPARE_FLOPS``, which is 0 unless you set it (24 for release 1.2). A spare
+flip-flop that a clock reaches fails the check.
 
 Idle power
 ~~~~~~~~~~
@@ -883,7 +887,10 @@ still sees its neighbour's old value. Random bits are shifted into every
 depth at which each ``scan_out`` repeats its input is measured. Three more
 passes with one clock each assign every chain to exactly one clock. The depth
 equals the chain's flop count, or one less when falling-edge flops head the
-chain.
+chain. Spare flip-flops (``spare_*``) are in no chain and are left out of the
+scan flop count, and their number must equal ``SPARE_FLOPS``, as in
+``check-clock``. The floorplan check of CI leaves them out of its chain count
+in the same way.
 
 ``reset-xcheck`` runs four-state in Icarus. Every input is unknown for the
 first 10 ns, ``rst_n`` is low for 2 us with the clocks running, and the outputs

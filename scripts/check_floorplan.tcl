@@ -279,12 +279,23 @@ proc chain_next {net} {
   }
   return $found
 }
+
+# Count the scan flops, leaving out the spares by name
+# Spare flip-flops have their scan inputs tied low and belong to no chain.
+set spare_expected [expr {[info exists ::env(SPARE_FLOPS)] && $::env(SPARE_FLOPS) ne "" ? $::env(SPARE_FLOPS) : 0}]
+if {![string is digit -strict $spare_expected]} { error "SPARE_FLOPS is '$spare_expected', not a count" }
 set scan_flops 0
+set spares 0
 foreach inst $cells {
-  if {[[$inst getMaster] findMTerm SCD] ne "NULL"} { incr scan_flops }
+  if {[[$inst getMaster] findMTerm SCD] eq "NULL"} continue
+  if {[string match spare_* [$inst getName]]} { incr spares } else { incr scan_flops }
 }
+check [expr {$spares == $spare_expected}] "$spares spare flops (spare_*) left out of the chains, $spare_expected expected"
+
+# Find whether the chains are stitched
 set stitched 0
 foreach inst $cells {
+  if {[string match spare_* [$inst getName]]} continue
   set pin [$inst findITerm SCD]
   if {$pin ne "NULL" && [$pin getNet] ne "NULL"} { set stitched 1; break }
 }

@@ -14,6 +14,9 @@ SLOW_LIBS ?= $(CHECK_KIT)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 FUNC_SDC ?= constraints/acq_chip_func.sdc
 CHECK_OPENROAD = openroad -threads 2 -no_init -exit
 
+# Spare flip-flops that the flip-flop counts leave out by name
+SPARE_FLOPS ?= 0
+
 # Supply electromigration over one or more sign-off runs
 EM_RUNS ?= $(SIGNOFF_RUN)
 EM_SCALE ?= 1.25
@@ -32,7 +35,10 @@ BENCH_FILES ?= $(call design_list,["bench"]["files"])
 PROJECT_CHECKS = check-em check-trunk check-clock check-idle-power power-windows check-utilization \
   check-top-layer scan-shift-sim reset-xcheck bist-netlist
 
-.PHONY: project-checks $(PROJECT_CHECKS)
+.PHONY: project-checks $(PROJECT_CHECKS) check-spares check-revision
+
+# Checks of a later release, which that release names on the command line
+RELEASE_CHECKS ?=
 
 check-em:
 	EM_ODB=$(FINAL_ODB) EM_TECH_LEF=$(EM_TECH_LEF) EM_RUNS="$(EM_RUNS)" EM_SCALE=$(EM_SCALE) \
@@ -42,7 +48,7 @@ check-trunk:
 	TRUNK_ODB=$(FINAL_ODB) $(CHECK_OPENROAD) signoff/scripts/check_trunk.tcl
 
 check-clock:
-	CLOCK_ODB=$(FINAL_ODB) CLOCK_SPEF=$(SIGNOFF_SPEF) CLOCK_SDC=$(FUNC_SDC) CLOCK_LIBS="$(SLOW_LIBS)" \
+	CLOCK_ODB=$(FINAL_ODB) CLOCK_SPEF=$(SIGNOFF_SPEF) CLOCK_SDC=$(FUNC_SDC) CLOCK_LIBS="$(SLOW_LIBS)" SPARE_FLOPS=$(SPARE_FLOPS) \
 	  $(CHECK_OPENROAD) signoff/scripts/check_clock.tcl
 
 check-idle-power:
@@ -63,7 +69,7 @@ check-utilization:
 	  $(CHECK_OPENROAD) signoff/scripts/check_utilization.tcl
 
 scan-shift-sim:
-	signoff/scripts/scan_shift_sim.sh $(FINAL_NETLIST)
+	SPARE_FLOPS=$(SPARE_FLOPS) signoff/scripts/scan_shift_sim.sh $(FINAL_NETLIST)
 
 # The same script runs on the RTL and on the final netlist
 reset-xcheck:
@@ -74,10 +80,29 @@ reset-xcheck:
 bist-netlist:
 	BENCH_FILES="$(BENCH_FILES)" signoff/scripts/bist_netlist.sh $(FINAL_NETLIST)
 
+# Spare clusters of release 1.2
+# The target expects release 1.2's 24 spare flip-flops unless told otherwise, while the
+# flip-flop counts of the other checks keep the default of none.
+SPARES_ODB ?= $(FINAL_ODB)
+SPARE_CLUSTERS ?= 12
+SPARE_REPORT ?= build/scripts/spares/report.txt
+check-spares: SPARE_FLOPS = 24
+
+check-spares:
+	SPARES_ODB=$(SPARES_ODB) SPARE_CLUSTERS=$(SPARE_CLUSTERS) SPARE_FLOPS=$(SPARE_FLOPS) SPARE_REPORT=$(SPARE_REPORT) \
+	  $(CHECK_OPENROAD) signoff/scripts/check_spares.tcl
+
+# REVISION read from the revision ties
+REVISION_ODB ?= $(FINAL_ODB)
+REVISION_VALUE ?= 0x0102
+
+check-revision:
+	REVISION_ODB=$(REVISION_ODB) REVISION_VALUE=$(REVISION_VALUE) $(CHECK_OPENROAD) signoff/scripts/check_revision.tcl
+
 # Run every check, then report all that failed
 project-checks:
 	@failed=""; \
-	for check in $(PROJECT_CHECKS); do \
+	for check in $(PROJECT_CHECKS) $(RELEASE_CHECKS); do \
 	  echo "project-checks: running $$check"; \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed="$$failed $$check"; \
 	done; \

@@ -5,11 +5,19 @@ set insertion_limit 3.5
 set skew_limit 0.6
 set failures 0
 
+# Tell a spare flip-flop by its instance name
+proc spare_pin {pin} {
+  set name [get_full_name $pin]
+  return [string match spare_* [string range $name 0 [string last / $name]-1]]
+}
+
 set status [catch {
   set odb_file $::env(CLOCK_ODB)
   set spef_file $::env(CLOCK_SPEF)
   set sdc_file $::env(CLOCK_SDC)
   set liberty_files $::env(CLOCK_LIBS)
+  set spare_expected [expr {[info exists ::env(SPARE_FLOPS)] && $::env(SPARE_FLOPS) ne "" ? $::env(SPARE_FLOPS) : 0}]
+  if {![string is digit -strict $spare_expected]} { error "SPARE_FLOPS is '$spare_expected', not a count" }
 
   foreach path [concat [list $odb_file $spef_file $sdc_file] $liberty_files] {
     if {![file exists $path]} { error "$path not found" }
@@ -68,12 +76,34 @@ set status [catch {
   if {$flops == 0} { error "no flip-flop is clocked by $clock_name" }
   if {$macros > 0 && $macro_pins == 0} { error "no SRAM clock pin is reached by $clock_name" }
 
+  # Leave out the spare flip-flops
+  # Their clocks are tied low, so they are left out by name and their number is held to SPARE_FLOPS.
+  set spares 0
+  foreach cell [all_registers -cells -edge_triggered] {
+    if {[string match spare_* [get_name $cell]]} { incr spares }
+  }
+  puts "check_clock: $spares spare flip-flops (spare_*) left out, $spare_expected expected"
+  if {$spares != $spare_expected} {
+    puts "check_clock: found $spares spare flip-flops, SPARE_FLOPS gives $spare_expected"
+    incr failures
+  }
+
   # Find unclocked flip-flops
   set clocked 0
+  set clocked_spares 0
   foreach clock [all_clocks] {
-    incr clocked [llength [all_registers -clock [get_name $clock] -clock_pins -edge_triggered]]
+    foreach pin [all_registers -clock [get_name $clock] -clock_pins -edge_triggered] {
+      if {[spare_pin $pin]} { incr clocked_spares } else { incr clocked }
+    }
   }
-  set registers [llength [all_registers -clock_pins -edge_triggered]]
+  set registers 0
+  foreach pin [all_registers -clock_pins -edge_triggered] {
+    if {![spare_pin $pin]} { incr registers }
+  }
+  if {$clocked_spares > 0} {
+    puts "check_clock: $clocked_spares spare flip-flops are reached by a clock"
+    incr failures
+  }
   if {$clocked < $registers} {
     puts "check_clock: [expr {$registers - $clocked}] flip-flops have no clock"
     incr failures

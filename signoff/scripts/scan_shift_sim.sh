@@ -18,8 +18,16 @@ for tool in iverilog vvp; do
   command -v "$tool" >/dev/null || fail "$tool not found"
 done
 
+# Count the spare flip-flops by name
+# Their clocks and scan inputs are tied, so they sit in no chain and are held to SPARE_FLOPS instead.
+spare_expected=${SPARE_FLOPS:-0}
+[[ $spare_expected =~ ^[0-9]+$ ]] || fail "SPARE_FLOPS is '$spare_expected', not a count"
+spares=$(grep -cE '^\s*sg13g2_sdf[a-z]+_[0-9]+\s+\\?spare_' "$netlist")
+echo "scan_shift_sim: $spares spare flip-flops (spare_*) left out, $spare_expected expected"
+[ "$spares" -eq "$spare_expected" ] || fail "found $spares spare flip-flops, SPARE_FLOPS gives $spare_expected"
+
 # Shift long enough for a chain that holds every scan flop
-flops=$(grep -cE '^\s*sg13g2_sdf[a-z]+_[0-9]+\s' "$netlist")
+flops=$(( $(grep -cE '^\s*sg13g2_sdf[a-z]+_[0-9]+\s' "$netlist") - spares ))
 [ "$flops" -gt 0 ] || fail "$netlist has no scan flip-flop"
 cycles=$((flops + 64))
 echo "scan_shift_sim: $netlist has $flops scan flip-flops, shifting $cycles cycles per pass"
