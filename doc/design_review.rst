@@ -260,3 +260,98 @@ findings concern the ECO's method and its sign-off.
        before the edits. It ends, with the touched nets' wires destroyed,
        before the detailed route.
      - Run exponent-1 record (runs/exponent-1.rst).
+
+Release 1.2, spare cells and a metal-programmable revision
+----------------------------------------------------------
+
+The plan for release 1.2 was reviewed against the requirements, the plan and
+release 1.1 as built (its patch script, project checks and run records). The
+utilization arithmetic (54% of 1,582,460 um2 leaves about 5,400 um2 above
+release 1.1), the revision ties' fanout and the spare flip-flops' behaviour in
+shift, BIST and reset held. The findings concern the ECO's method and the
+checks that count flip-flops.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - S1
+     - Release 1.1's patch script evaluates tie cells by their Liberty
+       function, so the revision ties would become constants again: only two
+       read-data bits would change against 0x0101, the ties would be left
+       without loads, and REVISION would stay folded while ``equiv`` and
+       ``rtl`` still pass. Spare flip-flops as new registers would also stop
+       that script.
+     - serious
+     - The spares are physical cells that the ECO script creates by name,
+       outside any patch. The REVISION patch is written by hand and keeps the
+       ties as opaque drivers. ``check-revision`` traces each REVISION
+       read-data bit to a revision tie.
+     - ``check-revision`` fails on release 1.1's database (no tie for any of
+       the 16 bits) and passes on run spare-3's (0x0102); sign-off ``equiv``
+       and ``rtl`` of run spare-3.
+   * - S2
+     - With opaque ties all 16 read-data inputs change, and copying cones at
+       release 1.1's rate (about 38 gates a bit) adds about 600 cells and
+       1,070 um2, over the goal of spares plus 60 and over the 54%
+       utilization ceiling.
+     - serious
+     - One ``mux2`` a bit at the read-data register's D input, selected by a
+       decode of a valid read of 0x0D, with the tie on its other input: 24
+       cells with the ties. Twelve clusters instead of sixteen.
+     - Run spare-3: sign-off ``frozen`` (cells added and removed against the
+       goal of 300), ``check-utilization`` 53.92%.
+   * - S3
+     - ``check-clock`` compares all flip-flops with those that a clock
+       reaches, so the spare flip-flops, clocks tied low, would show as
+       flip-flops with no clock and fail it. The scan checks would count them
+       as scan flops outside every chain.
+     - serious
+     - ``check-clock``, ``scan-shift-sim`` and the floorplan check of CI leave
+       out ``spare_*`` flip-flops by name, print their number and hold it to
+       ``SPARE_FLOPS``, which ``check-spares`` also counts against.
+     - All three fail with ``SPARE_FLOPS=24`` on release 1.1's databases and
+       pass on test inputs with two spares (tests/cases/scripts); on run
+       spare-3 they find 24 each.
+   * - S4
+     - A cluster is about 85 um of cells in a row. The central column is
+       about 54% full, so legalizing a cluster with every other cell locked
+       would scatter it, and ``check-spares`` would fail.
+     - serious
+     - The script ranks 46 x 38 um windows of each unit tile by their free
+       sites and packs the cluster into the freest one that holds it and has
+       a clock branch net with room nearby, widest cells into the smallest
+       gaps that fit them. The spread limit is 50 um.
+     - ``check-spares`` on run spare-3: 12 clusters, spreads of 41.8 to
+       46.1 um, nearest branch net 19.6 to 84.2 um away.
+   * - S5
+     - A patch of the wrapper alone leaves release 1.1's bench expecting
+       REVISION 0x0101 in three tests, so ``bench`` and ``gatesim`` fail.
+     - minor
+     - The patch set changes the bench's expected value to 0x0102 and the
+       interface specification's register table. The model and the cases
+       hold no REVISION value. The metal-only trial has a bench of its own
+       that expects 0x0103.
+     - Sign-off ``bench`` and ``gatesim`` of run spare-3; the bench with the
+       RTL at 0x0101 fails in ``registers``, ``chip_reset`` and
+       ``two_searches``.
+   * - S6
+     - The cluster's area was given as 314 um2. With four tie-low and one
+       tie-high cells for fanouts of 8 it is about 321 um2.
+     - minor
+     - Figure corrected. The listed mix is 20 cells, which ``check-spares``
+       measures at 321.1 um2 each.
+     - ``check-spares`` and ``check-utilization`` on run spare-3.
+   * - S7
+     - ``frozen`` ``clock_tree`` counts an added flip-flop, so the spare
+       flip-flops may fail it although no clock reaches them.
+     - minor
+     - ``flow/spare_frozen.py`` lists them under ``except`` with their
+       reason.
+     - Run spare-2: ``frozen`` failed on the 24 spare flip-flops before the
+       list and passed after it; run spare-3.

@@ -16,6 +16,44 @@ A figure that will change with the final run says so.
 Releases
 --------
 
+Release 1.2 is release 1.1 with 240 spare cells in twelve clusters and a
+REVISION read from tie cells. It changes no function but REVISION, which reads
+0x0102. The spare cells are there for later fixes: a change that the spares of
+a cluster can build is made in the metal layers alone, with every base layer
+as release 1.2 drew it. The design specification (Spare cells) lists the
+clusters, their cells and places.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - REVISION (0x0D)
+     - SEARCH_EXPONENT (0x0C)
+   * - 1.0
+     - 0
+     - 0
+   * - 1.1
+     - 0x0101
+     - ``E_max`` of the last search
+   * - 1.2
+     - 0x0102
+     - ``E_max`` of the last search
+
+A metal-only revision of release 1.2 changes REVISION by wiring too: each of
+its 16 bits comes from one of four tie cells beside the register file's read
+multiplexer, and moving a bit's multiplexer input from the tie-low net to the
+tie-high net of the same index sets it to 1. The spare cells and their tie
+nets keep their names (``spare_UNIT_N_CELL``), so a fix names the cells it
+uses. Such a revision keeps the pads, the pad frame and the supplies, and its
+hand-off views replace release 1.2's.
+
+Release 1.2 was made as an ECO on release 1.1's final routed database, with
+every pin, pad, macro, clock-tree cell and other placed cell where it was. It
+adds the 240 spare cells and 24 cells for REVISION (four ties, the decode and
+one multiplexer for each of the 16 bits) and removes none. The spare cells
+take 3,854 um2 and raise the core's utilization from 53.66% to 53.92% (run
+spare-3).
+
 Release 1.1 is release 1.0 with one functional ECO: two read-only registers,
 SEARCH_EXPONENT at 0x0C (the largest period exponent ``E_max`` of the last
 completed search) and REVISION at 0x0D (0x0101). With SEARCH_EXPONENT, a host

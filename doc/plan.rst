@@ -212,6 +212,29 @@ The period exponent ``E_p`` is the sum of ``sh`` over the 22 stages of period
 in 6 bits. The constant scale of the code multiply and of the code spectrum is
 the same in every period and is not counted.
 
+The arithmetic bounds ``E_p`` well below 50. Take ``S`` as the sum of the
+shifts so far and ``T`` as the bound on a point's modulus with no shifts at
+all, so that a stored component never exceeds about ``T / 2^S``. A wiped-off
+sample has a modulus of at most 4345. A butterfly at most doubles the modulus,
+and a twiddle keeps it, so after the forward transform ``T = 2^11 * 4345``.
+The code multiply scales by ``|K| / 256``, and a CODE value has components
+within +-127, so ``|K| / 256`` is at most 0.702. After the inverse transform
+``T = 2^22 * 3048.5``, which is below ``2^33.6``. Rounding adds at most about
+two LSBs a stage in stored units, under 2% of ``T`` in all.
+
+- With ``q`` = 0, each shift after stage 1 of either transform needs a
+  component of at least 8192 (``sh`` = 1) or 16384 (``sh`` = 2) at the stage
+  before, so ``2^S * 4096`` stays within that stage's ``T``. The last such
+  stage is inverse stage 10, with ``T = 2^21 * 3048.5``, which gives ``S`` at
+  most 20.
+- With ``q`` > 0, the quantizer's input has a bit ``m = q + 6`` set, so
+  ``2^(m + S)`` is at most ``2^33.6`` and ``q + S`` is at most 27.
+
+``E_p`` is therefore at most 27 in every period, from any samples at the
+pins, so ``E_max`` and SEARCH_EXPONENT never exceed 27 and SEARCH_EXPONENT
+bit 5 always reads 0. The bench's cases give 15 and 16, and 36 extreme
+captures of the model reached 18.
+
 Period matrix
 ~~~~~~~~~~~~~
 
@@ -793,6 +816,18 @@ unreadable line or a tool error is a failure.
    * - ``bist-netlist``
      - the bench's BIST test on the final netlist
      - BIST_PASS with BIST_RESULT clear
+   * - ``check-spares``
+     - release 1.2's spare clusters: ties, loads, placement status, spread
+       and the nearest clock branch net with room for a leaf
+     - 12 clusters, 24 spare flip-flops, 50 um spread, a branch net with
+       fewer than 8 loads within 100 um
+   * - ``check-revision``
+     - the tie cell that each of the 16 REVISION read-data bits traces to
+     - one revision tie a bit, the value of the release (0x0102)
+
+``check-spares`` and ``check-revision`` run from release 1.2 on, which names
+them in ``RELEASE_CHECKS`` together with ``SPARE_FLOPS=24``. The section Spare
+cells describes both.
 
 Supply current
 ~~~~~~~~~~~~~~
@@ -1240,3 +1275,190 @@ chain 14 (``spi_sclk``) on the east side, near the logic they serve.
    * - South
      - ``pad_vss_4``, ``pad_vdd_5``, ``pad_vss_5``
      - ``pad_iovdd_3``, ``pad_iovss_3``
+
+Spare cells
+-----------
+
+From release 1.2 the die carries spare cells, so that a later fix can be made
+in the metal layers alone, and REVISION comes from tie cells that wiring alone
+can change. Both are added by an ECO on release 1.1's final database. Nothing
+else in function changes.
+
+The spare cells are physical only. The ECO script creates them by name,
+``spare_UNIT_N_CELL``, in twelve clusters of the 20 cells below, 321 um2 of
+sites a cluster. Every input is tied: the flip-flops' resets to the tie-high
+cell, every other input (clock, data, scan enable and scan input included, and
+the diodes) to one of the four tie-low cells, at most eight inputs a tie.
+Outputs drive nothing. The cells are fixed and marked do-not-touch. The spare
+flip-flops are in no scan chain and no clock reaches them, so every check that
+counts flip-flops (``check-clock``, ``scan-shift-sim`` and the floorplan check
+of CI) leaves them out by name and holds their number to ``SPARE_FLOPS``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Master
+     - Use
+   * - ``flop0``, ``flop1``
+     - ``sg13g2_sdfrbp_1``
+     - scan flip-flop with reset
+   * - ``mux``, ``xor``
+     - ``sg13g2_mux2_1``, ``sg13g2_xor2_1``
+     - logic
+   * - ``nand0``, ``nand1``, ``nor0``, ``nor1``
+     - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - logic
+   * - ``aoi``, ``oai``, ``inv0``, ``inv1``
+     - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``, ``sg13g2_inv_1``
+     - logic
+   * - ``buffer``
+     - ``sg13g2_buf_16``
+     - a clock leaf of the tree's own master
+   * - ``diode0``, ``diode1``
+     - ``sg13g2_antennanp``
+     - antenna repair
+   * - ``low0`` to ``low3``, ``high``
+     - ``sg13g2_tielo``, ``sg13g2_tiehi``
+     - ties of the cluster's inputs
+
+The clusters follow the units where fixes are most likely: two in the
+register file, one each in the sequencer and the SPI block, two in the FFT,
+one in the correlator, three in the combiner, one in capture and one in BIST.
+A unit's region is the middle 90% of its named cells' places in x and in y,
+split into one tile a cluster along its longer side. The central column is
+about 54% full, so a cluster cannot be legalized into a small window with the
+other cells locked. The script therefore ranks windows of 96 sites by 10 rows
+(46 x 38 um) in each tile by their free sites, and takes the freest window
+that holds the cluster and has a clock branch net with fewer than 8 loads
+within 90 um of its middle. A branch net drives leaf buffers, so a spare
+``buffer`` can join it as a new leaf. The cells go widest first into the
+smallest free gap that fits them, rows nearest the window's middle first, so
+the flip-flops get gaps of at least 18.24 um and no placed cell moves.
+
+``check-spares`` reads the database and fails on a spare input that is not on
+a tie of its cluster or is at the wrong level, a spare output with a load, a
+tie with a load outside its cluster or over 8 loads, a spare cell that is not
+fixed or not do-not-touch, a cluster spread over more than 50 um, a cluster
+whose cells differ from the list above, a cluster count other than 12, a spare
+flip-flop count other than ``SPARE_FLOPS``, and a cluster with no clock branch
+net with fewer than 8 loads within 100 um (Manhattan distance from the
+cluster's centre to the net's nearest pin). Its report on the database of run
+``spare-1``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - N
+     - Centre x, y (um)
+     - Spread (um)
+     - Nearest branch net with room
+     - Loads
+     - Distance (um)
+   * - bist
+     - 1
+     - 1657.0, 1727.5
+     - 46.1
+     - ``clknet_6_58__leaf_u_core.combiner_clk``
+     - 5
+     - 29.1
+   * - capture
+     - 1
+     - 1280.6, 2262.3
+     - 46.1
+     - ``clknet_6_33__leaf_u_core.engine_clk``
+     - 4
+     - 84.2
+   * - combiner
+     - 1
+     - 1864.8, 608.6
+     - 45.1
+     - ``clknet_6_21__leaf_u_core.combiner_clk``
+     - 5
+     - 34.8
+   * - combiner
+     - 2
+     - 1750.1, 1247.4
+     - 46.1
+     - ``clknet_6_52__leaf_u_core.combiner_clk``
+     - 5
+     - 26.4
+   * - combiner
+     - 3
+     - 1865.3, 1290.9
+     - 46.1
+     - ``clknet_6_54__leaf_u_core.combiner_clk``
+     - 5
+     - 39.1
+   * - correlator
+     - 1
+     - 1318.6, 2528.8
+     - 46.1
+     - ``clknet_6_42__leaf_u_core.engine_clk``
+     - 4
+     - 49.2
+   * - fft
+     - 1
+     - 1870.6, 2254.8
+     - 46.1
+     - ``clknet_6_54__leaf_u_core.engine_clk``
+     - 4
+     - 51.9
+   * - fft
+     - 2
+     - 1803.1, 2651.7
+     - 45.6
+     - ``clknet_6_63__leaf_u_core.engine_clk``
+     - 4
+     - 37.7
+   * - regs
+     - 1
+     - 1468.3, 1566.8
+     - 46.1
+     - ``clknet_3_2__leaf_u_core.regs_clk``
+     - 6
+     - 31.9
+   * - regs
+     - 2
+     - 1602.7, 1761.5
+     - 46.1
+     - ``clknet_3_6__leaf_u_core.regs_clk``
+     - 7
+     - 38.5
+   * - sequencer
+     - 1
+     - 1621.9, 1753.9
+     - 46.1
+     - ``clknet_6_12__leaf_u_core.engine_clk``
+     - 5
+     - 42.1
+   * - spi
+     - 1
+     - 1631.3, 1767.2
+     - 41.8
+     - ``clknet_6_12__leaf_u_core.engine_clk``
+     - 5
+     - 19.6
+
+In all, 240 spare cells with 24 flip-flops take 3,853.8 um2. The nearest
+branch net is not always of the unit's own gated clock: a fix that needs a
+register of another clock takes a spare flip-flop of a neighbouring cluster.
+
+REVISION from tie cells
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The register file reads REVISION through a wrapper, ``acq_revision_tie``,
+that holds two tie-high and two tie-low cells and wires bit ``i`` to the tie of
+index ``i mod 2`` of the bit's level. Synthesis keeps the cells, so no constant
+reaches the read multiplexer, and no tie drives more than 8 bits whatever the
+value. On the database, each read-data register of bits 0 to 15 has one
+``mux2`` in front of its D input that passes its tie on a valid read of 0x0D
+and the old read data otherwise. The decode takes an ``and4``, a ``nor4`` and
+two ``and2``, so the change is 24 cells with the ties.
+
+To set another number by wiring alone, move a bit's ``eco_revision_mux_i/A1``
+from its tie-low net to the tie-high net of the same index, or back. Release
+1.2 reads 0x0102. ``check-revision`` traces each read-data bit's D cone back
+to the revision ties, fails on a bit that reaches none or more than one, and
+fails unless the ties give the release's value.

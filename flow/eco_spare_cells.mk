@@ -89,3 +89,7 @@ spare-repair:
 	  $(ROUTING_LAYERS) openroad -threads $(FLOW_THREADS) -no_init -exit flow/eco.tcl 2>&1 | tee $(SPARE_LOGS)/6_0_repair.log; \
 	  test $${PIPESTATUS[0]} -eq 0
 	$(call spare_trunk,$(SPARE_RESULTS)/6_1_spare_repair.odb,$(SPARE_RESULTS)/6_1_fill.odb,trunk_repair)
+
+# Write the [frozen] exceptions of the ECO configuration from the ECO's log
+spare-frozen:
+	python3 flow/spare_frozen.py --log $(SPARE_LOGS)/6_0_spare.log --config $(SPARE_CONFIG)

@@ -310,14 +310,24 @@ foreach {unit count patterns exclude} $units {
       }
     }
     if {$tied > 32} { error "eco spare: $prefix has $tied inputs to tie low" }
-    foreach inst $cluster { $inst setDoNotTouch 1 }
-    foreach net [list {*}$lows $high] { $net setDoNotTouch 1 }
   }
 }
 puts "eco spare: [llength $spares] spare cells in [expr {[llength $clusters] / 2}] clusters"
 
-# Connect the supplies of the new cells
+# Connect the supplies of the new cells, then hold the spares
+# global_connect skips a do-not-touch cell, so the spares are marked after it.
 global_connect
+foreach inst $spares {
+  $inst setDoNotTouch 1
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} { error "eco spare: [$inst getName] has a supply pin on no net" }
+      continue
+    }
+    if {![$net isSpecial]} { $net setDoNotTouch 1 }
+  }
+}
 
 # Legalize the revision cells around the locked others
 set locked {}

@@ -1,8 +1,8 @@
 # Hand-off views
 
-# Release 1.1: the search exponent ECO's database and its sign-off run
-HANDOFF_RESULTS ?= $(or $(EXPONENT_RESULTS),build/flow/results/ihp-sg13g2/acq_chip/search_exponent_eco)
-HANDOFF_SIGNOFF ?= build/signoff/acq_chip_eco
+# Release 1.2: the spare cell ECO's database and its sign-off run
+HANDOFF_RESULTS ?= $(or $(SPARE_RESULTS),build/flow/results/ihp-sg13g2/acq_chip/spare_cells_eco)
+HANDOFF_SIGNOFF ?= build/signoff/acq_chip_spare
 HANDOFF_DIR ?= build/handoff
 HANDOFF_RUN ?= $(or $(FLOW_VARIANT),final)
 HANDOFF_THREADS ?= 3

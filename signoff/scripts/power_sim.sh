@@ -46,9 +46,11 @@ printf '`verilator_config\npublic_flat_rd -module "acq_chip" -var "*"\n' > "$wor
 
 # Build the bench around the RTL and around the netlist
 # The netlist's nets are public for reading, so that power_window.cpp can compare them after every time step.
+# A build folder left by another checkout names that checkout's sources in its make rules, so each build starts empty.
 build() {
   local name=$1 jobs=$2
   shift 2
+  rm -rf "${work:?}/$name"
   verilator --cc --exe --build --timing -j "$jobs" -Wno-fatal -Wno-lint -Wno-style -Wno-ASSIGNIN -DFUNCTIONAL \
     --timescale 1ns/1ps --top-module acq_chip_tb -o bench \
     -CFLAGS '-DMODEL_HEADER=\"Vacq_chip_tb.h\" -DMODEL=Vacq_chip_tb' -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1" \

@@ -195,6 +195,7 @@ finish stage, ECO, trunk widening, sign-off and project checks on commit
 | flow/ | implementation scripts on OpenROAD-flow-scripts |
 | signoff/ | sign-off configuration, locked limits, pending items, project checks |
 | eco/search_exponent/ | release 1.1's patch set (RTL, model, bench, cases) and the design description of the patched copy |
+| eco/spare_cells/ | release 1.2's patch set (REVISION wrapper, bench, interface specification), applied on top of release 1.1's, and the design description of its copy |
 | runs/ | run table, run records, pad list, layout pictures |
 
 ## Tools
@@ -203,10 +204,12 @@ The project needs the installed `signoff` command (the sign-off), Yosys with
 `read_slang`, OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), Verilator 5,
 Icarus Verilog, KLayout, Python 3 with NumPy, and the IHP SG13G2 kit in
 `$PDK_ROOT`. Only `SIGNOFF PASS` counts as signed off: from
-`signoff run signoff/acq_chip_eco.toml` (level `acq_chip_eco`) for release 1.1,
-and from `signoff run signoff/acq_chip.toml` (level `acq_chip`) for release
-1.0. Both include the same locked limits, signoff/acq_chip.limits.toml, and
-the settings that the two share, signoff/acq_chip_common.toml.
+`signoff run signoff/acq_chip_spare.toml` (level `acq_chip_spare`) for release
+1.2, from `signoff run signoff/acq_chip_eco.toml` (level `acq_chip_eco`) for
+release 1.1, and from `signoff run signoff/acq_chip.toml` (level `acq_chip`)
+for release 1.0. All three include the same locked limits,
+signoff/acq_chip.limits.toml, and the settings that they share,
+signoff/acq_chip_common.toml.
 
 One sign-off item stands open for the command itself: its routing check counts
 the signal ports' bond pads, whose only pin is on TopMetal2, as signal nets
@@ -223,7 +226,7 @@ judged once on the whole die, with nothing to share out between levels.
 
 | Command | What it does |
 |---|---|
-| `make test` | what CI runs: model self-test, unit benches, bench, coverage and mutants under sign-off for both releases (the patched copy for release 1.1), flow through global placement with its checks, early sign-off on the placed database |
+| `make test` | what CI runs: model self-test, unit benches, bench, coverage and mutants under sign-off for each release (`make bench` for release 1.0, `make eco-bench` on the patched copy of release 1.1, `make spare-bench` on that of release 1.2), flow through global placement with its checks, early sign-off on the placed database |
 | `make cases` | regenerate the bench cases in tests/cases from the model |
 | `make place` | synthesis, floorplan with pads, macros and grid, global placement |
 | `make cts`, `make route` | the clock tree, then global and detailed routing, each with its clock and slack report |
@@ -233,9 +236,13 @@ judged once on the whole die, with nothing to share out between levels.
 | `make eco-source`, `make eco-synth` | the patched copy of the design in build/eco/search_exponent, then its synthesis with the release's settings |
 | `make exponent-eco` | release 1.0's database (`make eco`), the patched synthesis, then the search exponent ECO on that database: patch, edit, placement, repair, incremental route, the release's tail, final views, seal ring and fill; `make exponent-stages` runs the ECO alone on existing inputs |
 | `make exponent-frozen` | writes the `[frozen]` exceptions of signoff/acq_chip_eco.toml from the ECO's patch |
-| `make signoff` | the whole flow to GDS with both ECOs, then `signoff run` of `acq_chip_eco` and the project checks on release 1.1's database |
+| `make spare-source`, `make spare-synth` | release 1.2's patched copy in build/eco/spare_cells (both patch sets), then its synthesis with the release's settings |
+| `make spare-eco` | release 1.1's database (`make exponent-eco`), the patched synthesis, then the spare cell ECO on that database: REVISION patch, spare clusters, repair, incremental route, the release's tail, final views, seal ring and fill; `make spare-stages` runs the ECO alone on existing inputs |
+| `make spare-frozen` | writes the `[frozen]` exceptions of signoff/acq_chip_spare.toml from the ECO's log |
+| `make signoff` | the whole flow to GDS with all three releases, then `signoff run` of `acq_chip_spare` and the project checks on release 1.2's database, `check-spares` and `check-revision` included |
+| `make signoff-1.1` | `signoff run` of `acq_chip_eco` and the project checks on release 1.1's database |
 | `make signoff-1.0` | `signoff run` of `acq_chip` and the project checks on release 1.0's database |
-| `make -f signoff/scripts.mk project-checks` | the project's own checks on a final database and its sign-off run (`CHECK_RESULTS`, `SIGNOFF_RUN`, `DESIGN_JSON`) |
-| `make handoff`, `make handoff-check` | the hand-off views of release 1.1 in build/handoff/ with their manifest, then each view loaded as its user would |
+| `make -f signoff/scripts.mk project-checks` | the project's own checks on a final database and its sign-off run (`CHECK_RESULTS`, `SIGNOFF_RUN`, `DESIGN_JSON`; for release 1.2 also `SPARE_FLOPS=24` and `RELEASE_CHECKS="check-spares check-revision"`, as `make signoff` gives them) |
+| `make handoff`, `make handoff-check` | the hand-off views of release 1.2 in build/handoff/ with their manifest, then each view loaded as its user would |
 | `make pad-list` | runs/pad_list.csv from the final database |
 | `python3 scripts/ir_record.py build/power_work/windows`, `python3 scripts/em_record.py build/power_work/windows/em_elements.tsv` | the drop tables and the ten worst supply elements of each class for the IR and EM records, from the last power-windows check |
