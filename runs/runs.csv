@@ -94,3 +94,6 @@ exponent-1,trunk widening,0.053,0.0,0.033,,,
 exponent-1,sign-off,0.053,0.0,0.033,,0,849117
 exponent-2,sign-off,0.053,0.0,0.033,,0,849117
 exponent-3,sign-off,0.053,0.0,0.033,,0,849117
+spare-1,ECO route,0.053,0.0,0.028,,0,
+spare-2,sign-off (stopped),0.053,0.0,0.032,,,
+spare-3,sign-off,0.053,0.0,0.032,,0,853334

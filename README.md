@@ -8,57 +8,157 @@ The core runs at 106 MHz, holds 40,295 logic cells (run closure-7's netlist) and
 13 SRAM macros, and is implemented flat in a 64-pad ring. Its headline target
 is supply electromigration, derated for 125 C and 15 years.
 
-![Cells by unit and the clk_core trunk, run exponent-3 (release 1.1)](runs/exponent-3_units.png)
+![Cells by unit and the clk_core trunk, run spare-3 (release 1.2)](runs/spare-3_units.png)
 
-Release 1.1's routed database from run exponent-3 is in runs/exponent-3_units.png and,
-filled, runs/exponent-3_layout.png (`make picture`, byte for byte the same as run
-exponent-2's). Release 1.0's (run closure-7) is described below.
+Release 1.2's routed database from run spare-3 is in runs/spare-3_units.png
+(`make unit-picture`; the spare clusters and the REVISION cells are among the
+cells with no unit, in black) and, filled, runs/spare-3_layout.png
+(`make picture`). Release 1.1's run exponent-3 is in runs/exponent-3_units.png
+and runs/exponent-3_layout.png, release 1.0's (run closure-7) as described
+below.
 
-The picture is the routed database of run closure-7 before fill
-(`make unit-picture`). The SRAMs stand in two columns against the west and east
-core edges, their pins facing 80 um channels. The engine (FFT, correlator and
+Release 1.0's floorplan, which both ECOs keep, is as follows. The SRAMs stand
+in two columns against the west and east core edges, their pins facing 80 um
+channels. The engine (FFT, correlator and
 code generator) fills the north half of the central column and the combiner the
 south half, with the control logic and the BIST between them. The capture unit
 lies along the west edge of the column's north half, towards the front-end pads
 and the burst buffers. The clk_core trunk (red) runs from its pad on the west
 side, through a buffer at the core edge, to the clock gates at the centre and
-along the channels.
-The filled GDS of run closure-7 is in runs/closure-7_layout.png (`make picture`).
+along the channels. Run closure-7's pictures are runs/closure-7_units.png and
+runs/closure-7_layout.png.
 
 ## Status
 
-Release 1.1 is the current design: release 1.0 with the search exponent ECO,
-which adds the registers SEARCH_EXPONENT (0x0C) and REVISION (0x0D), made on
-release 1.0's final routed database. Neither release is signed off. On both,
+Release 1.2 is the current design: release 1.1 with twelve clusters of spare
+cells and a REVISION (0x0D) that tie cells set, so that later fixes and
+revision numbers need only new metal layers. It was made as an ECO on release
+1.1's final routed database. No release is signed off yet. On all three,
 sign-off leaves one item open, `top_layer`, a row of the tool, and every
-project check passes.
+project check passes. Release 1.2 has been built and signed off in the
+development run spare-3 only; its clean release run from a clean checkout
+has not been made yet.
 
-The open item stands in signoff/pending for each level (`acq_chip` and
-`acq_chip_eco`) with its cause: the tool counts the 44 signal ports as nets on
-TopMetal2 because each port's only pin is its bond pad. check-top-layer stands
-in (no signal wire or via above Metal5, 44 ports on their bond pads) and
-passes. The tool's routing help says that ports count towards this limit,
-which the locked limits set at Metal5 for a die whose ports can only stand on
-TopMetal2 bond pads. It was tried again with signoff 1.6d on the layouts of
-runs closure-3, closure-6, closure-7 and exponent-3 (both levels) with the same
-result.
+The open item stands in signoff/pending for each level (`acq_chip`,
+`acq_chip_eco` and `acq_chip_spare`) with its cause: the tool counts the 44
+signal ports as nets on TopMetal2 because each port's only pin is its bond
+pad. check-top-layer stands in (no signal wire or via above Metal5, 44 ports
+on their bond pads) and passes. The tool's routing help says that ports count
+towards this limit, which the locked limits set at Metal5 for a die whose
+ports can only stand on TopMetal2 bond pads. It was tried again with signoff
+1.6d on the layouts of runs closure-3, closure-6, closure-7, exponent-3 and
+spare-3 with the same result.
 
 IR drop and supply electromigration, the headline, meet their limits with wide
-margins on both releases: over all 17 power windows the worst drop is about
+margins on every release: over all 17 power windows the worst drop is about
 0.4% of VDD at 1.25 times the power, and the worst supply element carries
 about a quarter of its LEF limit at 1.25 times the current, against the 60%
 that the requirements allow for 125 C and 15 years.
 
 The RTL of release 1.0 is frozen at commit 9d4b003 (`git log -1 -- rtl`), and
 its flow and database stay as they are: `make signoff-1.0` rebuilds them and
-signs them off as before. Release 1.1 changes no file in rtl/, tb/, model/ or
-tests/cases/ (scripts/exponent_probe.py, a later probe of the model, changes
-none either). Its RTL, model, bench and case changes are the patch set in
-eco/search_exponent/, which `make eco-source` applies to a copy in the build
-folder. The outline is that of release 1.0: a core of 2271.84 x 2271.78 um
-(5,161,121 um2) in a die of 3150 x 3150 um (9,922,500 um2), set from 52%
-utilization of the area that the SRAMs and their 30 um halos leave
-(doc/plan.rst, Core size).
+signs them off as before, and `make signoff-1.1` does the same for release
+1.1. Neither ECO changes a file in rtl/, tb/, model/ or tests/cases/. Their
+RTL, bench and document changes are the patch sets in eco/search_exponent/
+(release 1.1) and eco/spare_cells/ (release 1.2, applied on top of release
+1.1's), which make applies to copies in the build folder. The outline is that
+of release 1.0: a core of 2271.84 x 2271.78 um (5,161,121 um2) in a die of
+3150 x 3150 um (9,922,500 um2), set from 52% utilization of the area that the
+SRAMs and their 30 um halos leave (doc/plan.rst, Core size).
+
+CI runs `make test`: for release 1.0 the bench, coverage and mutants under
+`acq_chip` and the flow through global placement with its checks and early
+sign-off; for release 1.1 the patched model's self-test and the patched bench,
+coverage and mutants under `acq_chip_eco`; for release 1.2 the patched bench,
+coverage and mutants under `acq_chip_spare`. No layout of release 1.1 or 1.2 is
+built in CI.
+
+## Release 1.2
+
+Release 1.2 is release 1.1 with spare cells and a metal-programmable REVISION,
+made as an ECO on release 1.1's final routed database (doc/plan.rst, Spare
+cells). It is not signed off, and its clean release run (`make signoff` from a
+clean checkout, then the hand-off and the `--release` run) has not been made.
+Every figure below comes from the development run spare-3 (record
+runs/spare-3.rst) on release 1.1's database of run exponent-3, with the ECO
+flow of commit da56d3c.
+
+What changed:
+
+- REVISION (0x0D) reads 0x0102. It comes from two tie-high and two tie-low
+  cells in the register file's wrapper `acq_revision_tie`, which synthesis
+  keeps, and on the database from one `mux2` per read-data bit on the 0x0D
+  decode (24 cells with the ties). Moving a multiplexer input from one tie net
+  to another changes a bit by wiring alone.
+- 240 spare cells in 12 clusters of 20 (two scan flip-flops with reset, a
+  `mux2`, an `xor2`, two `nand2`, two `nor2`, an `a21oi`, an `o21ai`, two
+  inverters, a `buf_16` clock leaf, two antenna diodes, four tie-low cells and
+  one tie-high cell), every input tied, outputs unloaded, fixed and
+  do-not-touch.
+- No other function changes. The patch set eco/spare_cells/ (RTL wrapper,
+  bench expecting 0x0102, interface specification) applies on top of
+  eco/search_exponent/.
+
+| Unit | Clusters | Cells | Spare flip-flops | Area |
+|---|---|---|---|---|
+| Register file | 2 | 40 | 4 | 642.3 um2 |
+| Sequencer | 1 | 20 | 2 | 321.1 um2 |
+| SPI | 1 | 20 | 2 | 321.1 um2 |
+| FFT | 2 | 40 | 4 | 642.3 um2 |
+| Correlator | 1 | 20 | 2 | 321.1 um2 |
+| Combiner | 3 | 60 | 6 | 963.4 um2 |
+| Capture | 1 | 20 | 2 | 321.1 um2 |
+| BIST | 1 | 20 | 2 | 321.1 um2 |
+| Total | 12 | 240 | 24 | 3,853.8 um2 |
+
+The spread of each cluster is 41.8 to 46.1 um (limit 50 um), and each has a
+clock branch net with fewer than 8 loads 19.6 to 84.2 um away (limit 100 um),
+from `check-spares` on run spare-3.
+
+Verdicts of run spare-3:
+
+- Sign-off of `acq_chip_spare` (`--record`): `SIGNOFF OPEN`, 29 checks pass,
+  only the `top_layer` tool row open (the same 44 bond-pad ports as releases
+  1.0 and 1.1). `frozen` passes: 240 cells added as sign-off counts them (the
+  ECO made 264; the 24 spare flip-flops stand under `except`, because
+  `clock_tree` counts them as sinks), 0 removed, 0 moved, 0 resized, 248 nets
+  rerouted; eco_cells_changed 240 against the goal of at most 300.
+- Every project check passes on the database, `check-spares` and
+  `check-revision` included (table below).
+- The first sign-off of this database was killed by the kernel's
+  out-of-memory handler during drc, with other jobs running; the run above
+  was the second, alone.
+
+Still open: the `top_layer` tool row of level `acq_chip_spare`, with
+check-top-layer standing in and passing. The metal-only trial that sets
+REVISION to 0x0103 is described in runs/revision_trial.rst.
+
+![Release 1.2's filled layout, run spare-3](runs/spare-3_layout.png)
+
+### Targets of release 1.2
+
+Figures are from run spare-3 against release 1.1's clean run exponent-3. Slow
+corner is 1.08 V, 125 C.
+
+| Target | Limit | Release 1.1 (exponent-3) | Release 1.2 (spare-3) | Source |
+|---|---|---|---|---|
+| Core clock, `func` and `bist`, slow corner with OCV | 106 MHz, setup and hold slack >= 0 | setup +0.053 ns; hold +0.187 / +0.130 / +0.033 ns (slow, typical, fast) | setup +0.053 ns; hold +0.187 / +0.129 / +0.032 ns | sign-off `slack` |
+| Recovery and removal | >= 0 | recovery +0.447 ns, removal +0.858 ns (fast +0.219 ns) | recovery +0.438 ns, removal +0.885 ns (fast +0.228 ns) | sign-off `slack` |
+| ECO size | at most spares + 60 (300) cells added and removed | 285 (release 1.1's ECO) | 240 added, 0 removed, 0 moved, 0 resized, 248 nets rerouted | sign-off `frozen` |
+| Period | at most 26,000 cycles | 23,736 | 23,736 | bench `test=workload` |
+| Search, one satellite at one bin | at most 580,000 cycles at 8 outputs | 556,072 | 556,072 | bench `test=workload` |
+| Static IR drop per rail at 1.25 x the power of each window | under 2% | worst window 0.401% (VDD, pass B); sign-off `ir` 0.289% | worst window 0.401% (VDD, pass B); sign-off `ir` 0.289% | `power-windows`, sign-off `ir` |
+| Supply current density at 1.25 x each window's current | under 60% of the LEF DC limit | worst element 25.5%; combine pass 22.8% | worst element 25.5%; combine pass 22.8% | `power-windows`, `check-em` |
+| Clock trunk width | at least 2 x minimum | all 813 segments | all 814 segments | `check-trunk` |
+| Clock insertion delay, skew | under 3.5 ns, under 0.6 ns | 3.108 ns, 0.453 ns (4,850 sinks) | 3.106 ns, 0.453 ns (4,850 sinks, 24 spare flip-flops left out) | `check-clock` |
+| Idle standard-cell power | under 15% of the combine pass | 9.1% | 9.1% | `check-idle-power` |
+| Memory BIST | passes on every macro in final-netlist simulation | pass, 13 macros | pass, 13 macros | `bist-netlist`, sign-off `gatesim` |
+| Utilization | at most 54.0% of the area left by macros and halos | 53.66% | 53.92% (853,334 um2) | `check-utilization` |
+| Spare cells | 12 clusters, tied, unloaded, fixed, within 50 um, a branch net with room within 100 um | none | 240 cells, 24 flip-flops, 3,853.8 um2 | `check-spares` |
+| REVISION from tie cells | each of 16 bits from a revision tie | folded to constants (fails) | 0x0102 from the ties | `check-revision` |
+| Signal wiring above Metal5 | none but the 44 bond pads | none | none | `check-top-layer` |
+| Cells | about 31,000 (estimate) | 40,305 logic cells | 40,385 logic cells | sign-off `size` |
+| Combine-pass power, slow corner | | 24.27 mW | 24.27 mW | sign-off `power` |
 
 ## Release 1.1
 
