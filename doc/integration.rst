@@ -588,6 +588,15 @@ register. Use the netlist with SPEF wherever these two paths matter.
 Open items
 ----------
 
+Release 1.2 has so far been built and signed off only in the development run
+``spare-3`` (record runs/spare-3.rst), on release 1.1's database of run
+``exponent-3``. Its sign-off of level ``acq_chip_spare`` leaves the same
+``top_layer`` tool row open, every project check passes, and its hand-off
+views passed ``make handoff-check`` with the same 64 pads and pad currents as
+release 1.1 and slack at the pins within 0.01 ns of release 1.1's (removal at
+the MISO register 0.228 ns at the fast corner, against 0.219 ns). Its clean release run has not
+been made, so the tables above keep release 1.1's figures.
+
 The pad list, the supply currents and the hand-off views above are those of
 release 1.1: run ``exponent-3`` on commit 2b53c15, rebuilt from a clean
 checkout (release 1.0's flow with its four repair passes and trunk widening,
@@ -607,52 +616,65 @@ figure of this document.
    * - Item
      - Release 1.0, run ``closure-7``
      - Release 1.1, run ``exponent-3``
+     - Release 1.2, run ``spare-3`` (development)
      - Source
    * - Sign-off verdict
      - SIGNOFF OPEN: routing (a tool row) open; 27 checks pass
      - SIGNOFF OPEN: routing (a tool row) open; 28 checks pass (``frozen`` added)
+     - SIGNOFF OPEN: routing (a tool row) open; 29 checks pass (``lock`` too, run in the project folder)
      - sign-off
    * - Setup slack, slow corner, ``func``
      - +0.054 ns (1 endpoint, the FFT's ``work1_din[11]``)
+     - +0.053 ns (the same endpoint)
      - +0.053 ns (the same endpoint)
      - sign-off ``slack``
    * - Hold slack, slow and fast corners
      - +0.196 ns, +0.037 ns
      - +0.187 ns, +0.033 ns
+     - +0.187 ns, +0.032 ns
      - sign-off ``slack``
    * - Slew and capacitance, slow corner
+     - none, at every corner and mode
      - none, at every corner and mode
      - none, at every corner and mode
      - sign-off ``electrical``
    * - Combine-pass power, slow corner
      - 24.26 mW
      - 24.27 mW
+     - 24.27 mW
      - sign-off ``power``
    * - IR drop, VDD
+     - 0.29% (3.12 mV)
      - 0.29% (3.12 mV)
      - 0.29% (3.12 mV)
      - sign-off ``ir``
    * - Clock insertion delay, skew
      - 3.101 ns, skew 0.450 ns
      - 3.108 ns, skew 0.453 ns
+     - 3.106 ns, skew 0.453 ns
      - ``check-clock``
    * - Clock trunk width
      - all 815 segments at twice the minimum width or wider
      - all 813 segments at twice the minimum width or wider
+     - all 814 segments at twice the minimum width or wider
      - ``check-trunk``
    * - Utilization
      - 53.60%
      - 53.66%
+     - 53.92%
      - ``check-utilization``
    * - Idle standard-cell power
+     - 9.1%
      - 9.1%
      - 9.1%
      - ``check-idle-power``
    * - Routing
      - no marker; the 44 bond pads counted on TopMetal2 (a tool row)
      - no marker; the 44 bond pads counted on TopMetal2 (a tool row)
+     - no marker; the 44 bond pads counted on TopMetal2 (a tool row)
      - sign-off ``routing``
    * - DRC
+     - passes
      - passes
      - passes
      - sign-off ``drc``

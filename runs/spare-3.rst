@@ -130,6 +130,16 @@ a clone at /tmp/r12, and their make rules named that clone's sources.
 ``power_sim.sh`` now empties each object folder before it builds; both checks
 then passed.
 
+Hand-off
+--------
+
+``make handoff``, ``make handoff-check`` and ``make pad-list`` with
+``HANDOFF_RUN=spare-3`` passed. The views load as release 1.1's did; the
+netlists have 55,454 and 134,995 cell instances, and the physical netlist with
+SPEF gives ``func`` setup 0.053 / 1.374 / 1.916 ns and hold 0.187 / 0.129 /
+0.032 ns at the slow, typical and fast corners. runs/pad_list.csv changed in
+its header alone.
+
 Against release 1.1
 -------------------
 

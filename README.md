@@ -125,6 +125,9 @@ Verdicts of run spare-3:
   rerouted; eco_cells_changed 240 against the goal of at most 300.
 - Every project check passes on the database, `check-spares` and
   `check-revision` included (table below).
+- `make handoff`, `make handoff-check` and `make pad-list` (`HANDOFF_RUN=spare-3`)
+  pass: 14 views, the same 64 pads and pad currents as release 1.1, and the
+  flat netlist with SPEF at sign-off's slack.
 - The first sign-off of this database was killed by the kernel's
   out-of-memory handler during drc, with other jobs running; the run above
   was the second, alone.
