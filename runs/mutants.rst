@@ -151,6 +151,9 @@ pass the bench. scripts/exponent_probe.py ran the release 1.0 model on 36
 extreme captures (the no-edge GPS case at 60 and 90 dB-Hz, every constant
 sample, uniform random samples, and noiseless code-matched captures on every
 pair of sample values); the largest ``E_max`` of any was 18 (run of
-2026-12-22). Bit 5 (``E_max`` of 32 or more) may not be reachable from the
-sample pins at all, but that rests on a probe over chosen inputs, not on a
-proof, and the weakness stays listed.
+2026-12-22). The design specification (Period exponent) now derives from the
+arithmetic that ``E_p`` is at most 27 for any samples at the pins, so bit 5
+always reads 0 and a bit 5 stuck at 0 cannot show at any output. The bench
+still never sees bit 5 at 1, and that stays listed; the derivation takes the
+stage-by-stage bound of the modulus with rounding as a small additive term,
+and was written by reasoning, not checked by a tool.

@@ -208,7 +208,9 @@ tried again on this run's release-1.0 database with signoff 1.6d, with the
 same 44 nets. SEARCH_EXPONENT bit 5 is never 1 in the bench (the search cases
 give ``E_max`` of 15 and 16 alone), so a bit 5 stuck at 0 would pass it; a
 probe of the model over 36 extreme captures reached at most 18
-(runs/mutants.rst, Release 1.1). Mutant 110 survives and is taken as
+(runs/mutants.rst, Release 1.1), and the design specification (Period
+exponent) derives from the arithmetic that ``E_max`` never exceeds 27, so bit 5
+always reads 0. Mutant 110 survives and is taken as
 equivalent by reading the RTL alone; its proof was left undecided (same
 record).
 
