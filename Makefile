@@ -75,3 +75,4 @@ include flow/flow.mk
 include flow/handoff.mk
 include flow/eco_search_exponent.mk
 include flow/eco_spare_cells.mk
+include flow/revision_trial.mk

@@ -133,8 +133,21 @@ Verdicts of run spare-3:
   was the second, alone.
 
 Still open: the `top_layer` tool row of level `acq_chip_spare`, with
-check-top-layer standing in and passing. The metal-only trial that sets
-REVISION to 0x0103 is described in runs/revision_trial.rst.
+check-top-layer standing in and passing.
+
+A metal-only trial on run spare-3's database, not a release, set REVISION to
+0x0103 by moving `eco_revision_mux_0/A1` from a tie-low to a tie-high net and
+routing only those two nets, with every other wire held as special wiring in a
+scratch session (record runs/revision_trial.rst). Sign-off of level
+`acq_chip_revision_trial` with `--only frozen,routing,drc,lvs` passed
+`frozen` (`base_layers`, ports, pins and outline: 0 changes, 2 nets
+rerouted), `drc` and `lvs`; `routing` failed on `top_layer` alone, the same
+44 bond-pad ports, which that trial level does not list as pending, so its
+verdict is `SIGNOFF FAIL`. check-top-layer and check-revision (0x0103)
+passed, and the netlist bench read 0x0103 (and failed, as it must, on release
+1.2's netlist). Of the two nets, one now reaches Metal5, so such a change
+takes eight masks (Metal2 to Metal5 and their vias); holding the scratch
+route to Metal2 and Metal3 was not tried.
 
 ![Release 1.2's filled layout, run spare-3](runs/spare-3_layout.png)
 
@@ -344,6 +357,7 @@ judged once on the whole die, with nothing to share out between levels.
 | `make spare-source`, `make spare-synth` | release 1.2's patched copy in build/eco/spare_cells (both patch sets), then its synthesis with the release's settings |
 | `make spare-eco` | release 1.1's database (`make exponent-eco`), the patched synthesis, then the spare cell ECO on that database: REVISION patch, spare clusters, repair, incremental route, the release's tail, final views, seal ring and fill; `make spare-stages` runs the ECO alone on existing inputs |
 | `make spare-frozen` | writes the `[frozen]` exceptions of signoff/acq_chip_spare.toml from the ECO's log |
+| `make revision-trial`, `make revision-trial-signoff`, `make revision-trial-sim` | the metal-only trial on release 1.2's database: REVISION 0x0103 by moving one tie pin, the two touched nets routed with every other wire held, the release's tail; then `frozen` (with `base_layers`), `routing`, `drc` and `lvs` of signoff/acq_chip_revision_trial.toml with check-top-layer and check-revision; then a netlist bench that reads 0x0103 and fails on release 1.2's netlist |
 | `make signoff` | the whole flow to GDS with all three releases, then `signoff run` of `acq_chip_spare` and the project checks on release 1.2's database, `check-spares` and `check-revision` included |
 | `make signoff-1.1` | `signoff run` of `acq_chip_eco` and the project checks on release 1.1's database |
 | `make signoff-1.0` | `signoff run` of `acq_chip` and the project checks on release 1.0's database |
