@@ -316,8 +316,9 @@ checks that count flip-flops.
        out ``spare_*`` flip-flops by name, print their number and hold it to
        ``SPARE_FLOPS``, which ``check-spares`` also counts against.
      - All three fail with ``SPARE_FLOPS=24`` on release 1.1's databases and
-       pass on test inputs with two spares (tests/cases/scripts); on run
-       spare-3 they find 24 each.
+       pass on test inputs with two spares (tests/cases/scripts). On run
+       spare-3, check-clock and scan-shift-sim find 24 each; the floorplan
+       check runs in CI on release 1.0's placed database, with none.
    * - S4
      - A cluster is about 85 um of cells in a row. The central column is
        about 54% full, so legalizing a cluster with every other cell locked

@@ -1344,7 +1344,7 @@ whose cells differ from the list above, a cluster count other than 12, a spare
 flip-flop count other than ``SPARE_FLOPS``, and a cluster with no clock branch
 net with fewer than 8 loads within 100 um (Manhattan distance from the
 cluster's centre to the net's nearest pin). Its report on the database of run
-``spare-1``:
+``spare-3``:
 
 .. list-table::
    :header-rows: 1
