@@ -133,7 +133,25 @@ Verdicts of run spare-3:
   was the second, alone.
 
 Still open: the `top_layer` tool row of level `acq_chip_spare`, with
-check-top-layer standing in and passing.
+check-top-layer standing in and passing, and release 1.2's clean release run.
+Weaknesses found on the way, which stay listed:
+
+- flow/eco_spare_cells.tcl repeats the repair, route and tail steps of release
+  1.1's flow/eco_search_exponent.tcl, and flow/spare_frozen.py the writer of
+  flow/eco_frozen.py (`duplicates`), because release 1.1's scripts stay as
+  they built its database.
+- check-spares and the flip-flop counts find spares by name alone; a
+  cluster's nearest branch net with room is not always of its unit's own
+  gated clock, and antenna diodes count as loads.
+- check-revision reads each bit's value from the type of tie it reaches and
+  only notes a path through an inverting cell. It has no failing case for a
+  tie over 8 inputs or a bit that reaches two ties.
+- The clusters of the sequencer, the SPI block, BIST and the register file's
+  second tile lie in one free area about 60 um across, near the control
+  units' shared centre.
+- Run spare-3 was built under the variant name `spare_cells2` and its folders
+  renamed, so that run spare-2's sign-off could go on; the plain
+  `make spare-stages` has not been run on its final script.
 
 A metal-only trial on run spare-3's database, not a release, set REVISION to
 0x0103 by moving `eco_revision_mux_0/A1` from a tie-low to a tie-high net and
