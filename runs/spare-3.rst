@@ -148,5 +148,16 @@ Setup is unchanged at +0.053 ns, fast-corner hold lost 0.001 ns, recovery
 53.66% to 53.92%, under the 54.0% ceiling. The supply figures are release
 1.1's to the listed digits.
 
+Repeat under the plain variant
+------------------------------
+
+``make spare-stages FLOW_THREADS=8`` was then run again on the same inputs
+under the release's own variant name (``spare_cells``), 05:12 to 05:31 UTC.
+Its ``6_final.def``, ``6_final.v`` and ``6_final.odb`` are byte for byte run
+spare-3's, its ``6_final.spef`` differs in the ``*DATE`` line alone, and
+KLayout's ``LayoutDiff`` finds its ``6_final.gds`` equal to spare-3's (the
+files differ in their bytes, not in their content). Sign-off was not run again
+on it.
+
 Not done in this run: the clean release run from a clean checkout, and
 ``signoff run signoff/acq_chip_spare.toml --release``.

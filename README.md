@@ -150,8 +150,10 @@ Weaknesses found on the way, which stay listed:
   second tile lie in one free area about 60 um across, near the control
   units' shared centre.
 - Run spare-3 was built under the variant name `spare_cells2` and its folders
-  renamed, so that run spare-2's sign-off could go on; the plain
-  `make spare-stages` has not been run on its final script.
+  renamed, so that run spare-2's sign-off could go on. A repeat of
+  `make spare-stages` under the release's own variant gave the same database,
+  netlist and DEF byte for byte, and a GDS that KLayout finds equal (record
+  runs/spare-3.rst); sign-off was not run on the repeat.
 
 A metal-only trial on run spare-3's database, not a release, set REVISION to
 0x0103 by moving `eco_revision_mux_0/A1` from a tie-low to a tie-high net and
