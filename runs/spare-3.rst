@@ -156,8 +156,13 @@ under the release's own variant name (``spare_cells``), 05:12 to 05:31 UTC.
 Its ``6_final.def``, ``6_final.v`` and ``6_final.odb`` are byte for byte run
 spare-3's, its ``6_final.spef`` differs in the ``*DATE`` line alone, and
 KLayout's ``LayoutDiff`` finds its ``6_final.gds`` equal to spare-3's (the
-files differ in their bytes, not in their content). Sign-off was not run again
-on it.
+files differ in their bytes, not in their content). ``signoff run signoff/acq_chip_spare.toml -j 6 --release`` (own output
+folder, 05:39 to 06:21 UTC) on this repeat::
 
-Not done in this run: the clean release run from a clean checkout, and
-``signoff run signoff/acq_chip_spare.toml --release``.
+    SIGNOFF FAIL acq_chip_spare (not signed off): 30 passed; failed: routing; not applicable: rebuilt, levels, faults
+
+It failed on ``top_layer`` alone, since the release bars let no pending row
+stand, and exited 1. Its ``record`` check passed 54 of 54 figures against the
+rows that spare-3's sign-off wrote into runs/signoff.csv.
+
+Not done in this run: the clean release run from a clean checkout.

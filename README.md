@@ -125,6 +125,9 @@ Verdicts of run spare-3:
   rerouted; eco_cells_changed 240 against the goal of at most 300.
 - Every project check passes on the database, `check-spares` and
   `check-revision` included (table below).
+- `signoff run signoff/acq_chip_spare.toml --release`, on a repeat of the ECO
+  that gave the same database: `SIGNOFF FAIL`, 30 checks pass (`record` 54 of
+  54 figures), `routing` fails on `top_layer` alone, exit 1.
 - `make handoff`, `make handoff-check` and `make pad-list` (`HANDOFF_RUN=spare-3`)
   pass: 14 views, the same 64 pads and pad currents as release 1.1, and the
   flat netlist with SPEF at sign-off's slack.
