@@ -55,6 +55,12 @@ source flow/route_layers.tcl
 global_route -verbose
 detailed_route -output_drc $output/revision_route_drc.rpt -verbose 1
 
+# Stop on any marker that the router left
+set report [open $output/revision_route_drc.rpt]
+set markers [regexp -all -line {^violation type:} [read $report]]
+close $report
+if {$markers > 0} { error "revision trial: the router left $markers violations, see $output/revision_route_drc.rpt" }
+
 # Check the new wires
 foreach name $touched {
   set net [$block findNet $name]

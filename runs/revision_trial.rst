@@ -204,16 +204,31 @@ Failed or not checked
   in the trial database.
 * The configuration uses release 1.2's design and synthesis, which read
   0x0102, so bench, gatesim, equiv and rtl can only fail on bit 0 of
-  REVISION. The trial has no RTL patch of its own, and its function is
-  covered by the netlist simulation above.
+  REVISION. The trial has no RTL patch of its own; its REVISION read is
+  checked by the netlist simulation above, and nothing else of its function.
 * The simulation reads only ID and REVISION. The full testbench was not run
   on the trial's netlist.
 * The dont_touch handling of flow/revision_patch.tcl was not exercised,
   because the cell and both nets had no dont_touch flag.
 * The router took the new wires up to Metal5, so the trial changes eight
-  masks (Metal2 to Metal5, Via1 to Via4). Holding Metal4 and Metal5 as well
-  would need the scratch session's routing layers cut to Metal2 and Metal3,
-  which was not tried.
+  masks (Metal2 to Metal5, Via1 to Via4). A second try held the scratch
+  session's routing to Metal2 and Metal3 (06:22 UTC), so that four masks
+  would do. The router stopped after 63 iterations with one marker left::
+
+      violation type: Metal Spacing
+      	srcs: net:eco_revision_select_net_0 net:u_core.u_regs.u_revision.low_0
+      	bbox = (1576.4200, 1626.1400) - (1576.6000, 1626.3400) on Layer Metal2
+
+  flow/revision_route.tcl had gone on to splice that wiring. It now stops on
+  any marker in the router's report, and did so when the Metal2 and Metal3
+  route was run again alone (``revision trial: the router left 1
+  violations``). The trial keeps the release's routing layers:
+  ``make revision-trial FLOW_THREADS=4`` with the stop in place (06:34 to
+  06:48 UTC, on the repeat of run spare-3, whose database equals spare-3's)
+  wrote a ``6_final.odb``, ``6_final.def`` and ``6_final.v`` byte for byte
+  those that sign-off judged above, so its verdicts stand for it. Fewer masks
+  would need more room around ``eco_revision_mux_0`` on Metal2, for example
+  a spare tie-high net nearer to it.
 * The held-wire route worked on its first run, so the fallback, an
   incremental route in which the router may move neighbours, was not needed.
   The same two wires (same hashes) came out on an intermediate database of
