@@ -149,6 +149,8 @@ Weaknesses found on the way, which stay listed:
 - check-revision reads each bit's value from the type of tie it reaches and
   only notes a path through an inverting cell. It has no failing case for a
   tie over 8 inputs or a bit that reaches two ties.
+- A metal-only change as the trial made it takes eight masks; on Metal2 and
+  Metal3 alone the router could not reach `eco_revision_mux_0` cleanly.
 - The clusters of the sequencer, the SPI block, BIST and the register file's
   second tile lie in one free area about 60 um across, near the control
   units' shared centre.
@@ -169,8 +171,10 @@ rerouted), `drc` and `lvs`; `routing` failed on `top_layer` alone, the same
 verdict is `SIGNOFF FAIL`. check-top-layer and check-revision (0x0103)
 passed, and the netlist bench read 0x0103 (and failed, as it must, on release
 1.2's netlist). Of the two nets, one now reaches Metal5, so such a change
-takes eight masks (Metal2 to Metal5 and their vias); holding the scratch
-route to Metal2 and Metal3 was not tried.
+takes eight masks (Metal2 to Metal5 and their vias). Holding the scratch
+route to Metal2 and Metal3 left one Metal2 spacing marker, so the trial keeps
+the release's layers; the route step now stops on any marker the router
+leaves.
 
 ![Release 1.2's filled layout, run spare-3](runs/spare-3_layout.png)
 
