@@ -183,7 +183,7 @@ leaves.
 Figures are from run spare-3 against release 1.1's clean run exponent-3. Slow
 corner is 1.08 V, 125 C.
 
-| Target | Limit | Release 1.1 (exponent-3) | Release 1.2 (spare-3) | Source |
+| Target | Limit | Release 1.1 (exponent-3) | Release 1.2 (spare-3, ECO flow of commit da56d3c) | Source |
 |---|---|---|---|---|
 | Core clock, `func` and `bist`, slow corner with OCV | 106 MHz, setup and hold slack >= 0 | setup +0.053 ns; hold +0.187 / +0.130 / +0.033 ns (slow, typical, fast) | setup +0.053 ns; hold +0.187 / +0.129 / +0.032 ns | sign-off `slack` |
 | Recovery and removal | >= 0 | recovery +0.447 ns, removal +0.858 ns (fast +0.219 ns) | recovery +0.438 ns, removal +0.885 ns (fast +0.228 ns) | sign-off `slack` |
