@@ -57,8 +57,38 @@ each with one fault. Each bad one fails for its own reason alone:
      - PASS
      - ``miss bit 5 reaches no revision tie``
 
-The failures for a tie over 8 inputs and for a bit that reaches two revision
-ties have no case.
+   * - revision_fanout
+     - not run
+     - ``miss u_core.u_regs.u_revision.tie_low_0 drives 13 inputs, limit 8``
+   * - revision_two_ties
+     - not run
+     - ``miss bit 4 reaches 2 revision ties``
+   * - revision_inverted
+     - not run
+     - ``miss REVISION 0x0100, not 0x0102``
+
+The last three cases came later (2026-12-23, after release 1.2's commit
+4de0b06), with the same script on release 1.1's final database (run
+exponent-3)::
+
+    SPARE_CASES_SOURCE=<release 1.1 6_final.odb> SPARE_CASES_OUTPUT=<folder> \
+      openroad -threads 1 -no_init -exit tests/cases/scripts/spare_cluster_cases.tcl
+    REVISION_ODB=<folder>/CASE.odb REVISION_VALUE=0x0102 \
+      openroad -threads 2 -no_init -exit signoff/scripts/check_revision.tcl
+
+``revision_fanout`` moves six more low bits onto ``tie_low_0`` (13 inputs);
+``revision_two_ties`` reads bit 4 through an and2 of ``tie_low_0`` and
+``tie_high_1`` (the value stays 0x0102, so only the second tie fails it);
+``revision_inverted`` reads bit 1 through an inverter on its tie-high.
+check-revision as release 1.2's commit 4de0b06 has it passed the inverted case
+(``bit 1: path from the tie passes 1 inverting cells``, then PASS with
+0x0102): it read each bit's value from the tie's type alone. The check now
+inverts the level once for each inverting cell on the path and fails the case
+with 0x0100. The changed check still passes the good case, run spare-3's
+database (0x0102) and the metal-only trial's database (0x0103). The earlier
+cases gave the same verdicts and lines as before. check-spares was run on the
+new copies of the good and untied cases only (PASS, and the same miss as
+before).
 
 Spare flip-flops in the flip-flop counts
 ----------------------------------------

@@ -53,8 +53,8 @@ set status [catch {
   puts "check_revision: [dict size $registers] of $bits read-data registers found"
 
   # Trace each bit's D cone back to the ties
-  # A path through an odd number of inverting cells would read the tie inverted, so it is
-  # reported, but the value still follows the tie.
+  # A path through an odd number of inverting cells reads the tie inverted: the bit's value is
+  # the tie's level, inverted once for each inverting cell on the path.
   set value 0
   set traced 0
   for {set bit 0} {$bit < $bits} {incr bit} {
@@ -113,9 +113,8 @@ set status [catch {
       continue
     }
     lassign $reached tie inversions
-    set level [dict get $ties $tie]
-    puts "check_revision: bit $bit: [string range $tie [string length $tie_prefix]+1 end] level $level"
-    if {$inversions % 2} { puts "check_revision: bit $bit: path from the tie passes $inversions inverting cells" }
+    set level [expr {[dict get $ties $tie] ^ ($inversions % 2)}]
+    puts "check_revision: bit $bit: [string range $tie [string length $tie_prefix]+1 end], $inversions inverting cells, reads $level"
     set value [expr {$value | ($level << $bit)}]
   }
   puts "check_revision: $traced cells traced in the D cones"

@@ -364,6 +364,59 @@ puts "spare cases: wrote $case_folder/revision_folded.odb, REVISION bit 5 read f
 $d disconnect
 $d connect $net
 
+# Load tie_low_0 with more than 8 inputs: six more read-data bits join it through their muxes
+set moved_a1 {}
+foreach bit {3 5 7 9 11 13} {
+  set iterm [[$block findInst $scope.select_$bit] findITerm A1]
+  lappend moved_a1 [list $iterm [$iterm getNet]]
+  $iterm disconnect
+  $iterm connect [$block findNet $scope.tie_low_0]
+}
+write_db $case_folder/revision_fanout.odb
+puts "spare cases: wrote $case_folder/revision_fanout.odb, tie_low_0 on 6 more mux inputs"
+foreach pair $moved_a1 {
+  lassign $pair iterm net
+  $iterm disconnect
+  $iterm connect $net
+}
+
+# Let bit 4 reach two revision ties: an and2 of tie_low_0 and tie_high_1 in front of its mux
+set iterm [[$block findInst $scope.select_4] findITerm A1]
+set net [$iterm getNet]
+set gate [new_inst sg13g2_and2_1 case_two_ties]
+set gate_net [new_net case_two_ties_net]
+[$gate findITerm A] connect [$block findNet $scope.tie_low_0]
+[$gate findITerm B] connect [$block findNet $scope.tie_high_1]
+[$gate findITerm X] connect $gate_net
+$iterm disconnect
+$iterm connect $gate_net
+set box [[$block findInst $scope.select_4] getBBox]
+if {![place_near [list $gate] [$box xMin] [$box yMin] 40.0]} { error "no room for the and2" }
+write_db $case_folder/revision_two_ties.odb
+puts "spare cases: wrote $case_folder/revision_two_ties.odb, bit 4 through an and2 of tie_low_0 and tie_high_1"
+$iterm disconnect
+$iterm connect $net
+odb::dbInst_destroy $gate
+odb::dbNet_destroy $gate_net
+
+# Read bit 1 through an inverter on its tie-high: the register then reads 0, not 1
+set iterm [[$block findInst $scope.select_1] findITerm A1]
+set net [$iterm getNet]
+set gate [new_inst sg13g2_inv_1 case_inverted]
+set gate_net [new_net case_inverted_net]
+[$gate findITerm A] connect $net
+[$gate findITerm Y] connect $gate_net
+$iterm disconnect
+$iterm connect $gate_net
+set box [[$block findInst $scope.select_1] getBBox]
+if {![place_near [list $gate] [$box xMin] [$box yMin] 40.0]} { error "no room for the inverter" }
+write_db $case_folder/revision_inverted.odb
+puts "spare cases: wrote $case_folder/revision_inverted.odb, bit 1 read through an inverter on its tie-high"
+$iterm disconnect
+$iterm connect $net
+odb::dbInst_destroy $gate
+odb::dbNet_destroy $gate_net
+
 # Move a whole cluster far from every branch net with room
 # This is the last case, because the move is not undone.
 set core [$block getCoreArea]
