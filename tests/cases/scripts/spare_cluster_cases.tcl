@@ -380,42 +380,37 @@ foreach pair $moved_a1 {
   $iterm connect $net
 }
 
+# Put one gate in front of a REVISION mux's A1 input, write a case, then take the gate out
+# inputs pairs each gate input pin with a net name, or with "old" for the net that A1 had.
+proc gate_case {bit master output inputs case note} {
+  global block scope case_folder
+  set mux [$block findInst $scope.select_$bit]
+  set iterm [$mux findITerm A1]
+  set net [$iterm getNet]
+  set gate [new_inst $master case_$case]
+  set gate_net [new_net case_${case}_net]
+  foreach {pin input} $inputs {
+    [$gate findITerm $pin] connect [expr {$input eq "old" ? $net : [$block findNet $input]}]
+  }
+  [$gate findITerm $output] connect $gate_net
+  $iterm disconnect
+  $iterm connect $gate_net
+  set box [$mux getBBox]
+  if {![place_near [list $gate] [$box xMin] [$box yMin] 40.0]} { error "no room for the $master of case $case" }
+  write_db $case_folder/$case.odb
+  puts "spare cases: wrote $case_folder/$case.odb, $note"
+  $iterm disconnect
+  $iterm connect $net
+  odb::dbInst_destroy $gate
+  odb::dbNet_destroy $gate_net
+}
+
 # Let bit 4 reach two revision ties: an and2 of tie_low_0 and tie_high_1 in front of its mux
-set iterm [[$block findInst $scope.select_4] findITerm A1]
-set net [$iterm getNet]
-set gate [new_inst sg13g2_and2_1 case_two_ties]
-set gate_net [new_net case_two_ties_net]
-[$gate findITerm A] connect [$block findNet $scope.tie_low_0]
-[$gate findITerm B] connect [$block findNet $scope.tie_high_1]
-[$gate findITerm X] connect $gate_net
-$iterm disconnect
-$iterm connect $gate_net
-set box [[$block findInst $scope.select_4] getBBox]
-if {![place_near [list $gate] [$box xMin] [$box yMin] 40.0]} { error "no room for the and2" }
-write_db $case_folder/revision_two_ties.odb
-puts "spare cases: wrote $case_folder/revision_two_ties.odb, bit 4 through an and2 of tie_low_0 and tie_high_1"
-$iterm disconnect
-$iterm connect $net
-odb::dbInst_destroy $gate
-odb::dbNet_destroy $gate_net
+gate_case 4 sg13g2_and2_1 X [list A $scope.tie_low_0 B $scope.tie_high_1] revision_two_ties \
+  "bit 4 through an and2 of tie_low_0 and tie_high_1"
 
 # Read bit 1 through an inverter on its tie-high: the register then reads 0, not 1
-set iterm [[$block findInst $scope.select_1] findITerm A1]
-set net [$iterm getNet]
-set gate [new_inst sg13g2_inv_1 case_inverted]
-set gate_net [new_net case_inverted_net]
-[$gate findITerm A] connect $net
-[$gate findITerm Y] connect $gate_net
-$iterm disconnect
-$iterm connect $gate_net
-set box [[$block findInst $scope.select_1] getBBox]
-if {![place_near [list $gate] [$box xMin] [$box yMin] 40.0]} { error "no room for the inverter" }
-write_db $case_folder/revision_inverted.odb
-puts "spare cases: wrote $case_folder/revision_inverted.odb, bit 1 read through an inverter on its tie-high"
-$iterm disconnect
-$iterm connect $net
-odb::dbInst_destroy $gate
-odb::dbNet_destroy $gate_net
+gate_case 1 sg13g2_inv_1 Y {A old} revision_inverted "bit 1 read through an inverter on its tie-high"
 
 # Move a whole cluster far from every branch net with room
 # This is the last case, because the move is not undone.
