@@ -45,7 +45,10 @@ multiplexer, and moving a bit's multiplexer input from the tie-low net to the
 tie-high net of the same index sets it to 1. The spare cells and their tie
 nets keep their names (``spare_UNIT_N_CELL``), so a fix names the cells it
 uses. Such a revision keeps the pads, the pad frame and the supplies, and its
-hand-off views replace release 1.2's.
+hand-off views replace release 1.2's. A trial that set REVISION to 0x0103 in
+this way, with the new wires held to Metal2 to Metal4, changed six masks:
+Metal2 to Metal4 and Via1 to Via3 (run revision-trial-2, by an XOR of the two
+layouts).
 
 Release 1.2 was made as an ECO on release 1.1's final routed database, with
 every pin, pad, macro, clock-tree cell and other placed cell where it was. It

@@ -8,8 +8,16 @@ TRIAL_START_ODB = $(SPARE_RESULTS)/6_final.odb
 TRIAL_REVISION = 0x0103
 TRIAL_CONFIG = signoff/acq_chip_revision_trial.toml
 TRIAL_SIMULATION = build/revision_trial/simulation
+# The scratch route may use Metal2 to Metal4 only, so that the change takes six masks
+# (Metal2 to Metal4, Via1 to Via3). On Metal2 and Metal3 alone the router left a spacing
+# marker; with Metal5 it took one net up to Metal5 (eight masks).
+TRIAL_ROUTING_LAYERS = MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal4
+TRIAL_MASKS = Metal2 Metal3 Metal4 Via1 Via2 Via3
+# The router's result depends on its thread count, so the trial pins its own.
+TRIAL_THREADS = 4
+KIT_GDS_MAP = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
 
-.PHONY: revision-trial revision-trial-signoff revision-trial-sim
+.PHONY: revision-trial revision-trial-signoff revision-trial-sim revision-trial-masks
 
 # Build release 1.2 only when its database is missing
 $(TRIAL_START_ODB):
@@ -27,10 +35,10 @@ endef
 revision-trial: $(TRIAL_START_ODB)
 	mkdir -p $(TRIAL_RESULTS) $(TRIAL_REPORTS) $(TRIAL_LOGS)
 	REVISION_VALUE=$(TRIAL_REVISION) TRIAL_START=$(TRIAL_START_ODB) TRIAL_OUTPUT=$(TRIAL_RESULTS) \
-	  openroad -threads $(FLOW_THREADS) -no_init -exit flow/revision_patch.tcl 2>&1 | tee $(TRIAL_LOGS)/6_0_patch.log; \
+	  openroad -threads $(TRIAL_THREADS) -no_init -exit flow/revision_patch.tcl 2>&1 | tee $(TRIAL_LOGS)/6_0_patch.log; \
 	  test $${PIPESTATUS[0]} -eq 0
-	TRIAL_OUTPUT=$(TRIAL_RESULTS) $(ROUTING_LAYERS) \
-	  openroad -threads $(FLOW_THREADS) -no_init -exit flow/revision_route.tcl 2>&1 | tee $(TRIAL_LOGS)/6_0_route.log; \
+	TRIAL_OUTPUT=$(TRIAL_RESULTS) $(TRIAL_ROUTING_LAYERS) \
+	  openroad -threads $(TRIAL_THREADS) -no_init -exit flow/revision_route.tcl 2>&1 | tee $(TRIAL_LOGS)/6_0_route.log; \
 	  test $${PIPESTATUS[0]} -eq 0
 	python3 flow/revision_splice.py splice --nets $(TRIAL_RESULTS)/touched_nets.txt \
 	  --patched $(TRIAL_RESULTS)/revision_patched.def --routed $(TRIAL_RESULTS)/revision_routed.def \
@@ -63,3 +71,9 @@ revision-trial-sim:
 	else \
 	  echo "revision-trial-sim: release 1.2's netlist fails the bench, as expected"; \
 	fi
+
+# The masks that the trial changes: an XOR of release 1.2's GDS and the trial's, every layer
+revision-trial-masks:
+	python3 flow/revision_masks.py --before $(SPARE_RESULTS)/6_final.gds --after $(TRIAL_RESULTS)/6_final.gds \
+	  --allowed "$(TRIAL_MASKS)" --map $(KIT_GDS_MAP) --xor $(TRIAL_REPORTS)/masks_xor.oas \
+	  --threads $(TRIAL_THREADS) --report $(TRIAL_REPORTS)/masks.tsv

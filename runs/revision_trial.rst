@@ -16,6 +16,62 @@ then replaced. It gave the same two wires, with the same hashes, and the same
 verdicts. The figures below are from the repeat on the final database, whose
 checksum was the same before the trial and after sign-off.
 
+Second run, revision-trial-2: Metal2 to Metal4, six masks
+---------------------------------------------------------
+
+The first run below took one new wire up to Metal5, so that it changed eight
+masks. From commit da7bdff on, flow/revision_trial.mk holds the scratch route
+to Metal2 to Metal4 (``TRIAL_ROUTING_LAYERS``) and pins the trial's thread
+count at 4 (``TRIAL_THREADS``), and ``make revision-trial-masks`` counts the
+masks that change: flow/revision_masks.py runs KLayout's ``strmxor``
+(hierarchical, every layer, a layer missing on one side counted as empty)
+between release 1.2's ``6_final.gds`` and the trial's, names each differing
+layer from the kit's GDS map, and fails on a mask outside Metal2 to Metal4
+and Via1 to Via3.
+
+Run on 2026-12-23 on run spare-3's release 1.2 database (the same
+``spare_cells_eco/6_final.odb`` as the first run, sha256 8ae7aec3...):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Verdict and figures
+   * - ``make revision-trial`` (07:59 to about 08:10 UTC)
+     - The router ended its 61st iteration with 0 violations (detailed route
+       5 min 32 s). ``revision compare: PASS, only the touched nets differ``:
+       55,784 of 55,786 nets with the same wire shapes, 0 cells added,
+       removed or moved. ``high_0`` 2/4/1 -> 11/13/3 segments, vias and
+       patches, on Metal2 to Metal4 (5 Via2, 5 Via3); ``low_0`` 29/18/2 ->
+       27/18/2, on Metal2 to Metal4. An earlier run of the same steps under the
+       variant name ``revision_trial_m4`` (07:38 to 07:50 UTC, the layers
+       and threads given on make's command line) wrote the same ``6_final.odb``,
+       ``6_final.def``, ``6_final.v`` and ``6_1_fill.odb`` byte for byte.
+   * - ``make revision-trial-masks``
+     - PASS: 6 masks changed, Metal2 (83 differences, 1 in fill), Via1 (8),
+       Via2 (16), Metal3 (57, 2 in fill), Via3 (7), Metal4 (11). No
+       difference on Metal1, Metal5 or any base layer.
+   * - The same script on the first run's GDS (kept aside before the rerun)
+     - FAIL, as it must: 8 masks changed, ``miss mask Metal5 changed (5
+       differences)`` and ``miss mask Via4 changed (2 differences)``. This
+       confirms the first run's count of eight masks by XOR: Metal1 did not
+       change there either, although Via1 cuts moved, since their Metal1
+       enclosures lie within the pins' shapes.
+   * - ``make revision-trial-signoff`` (``-j 8``, 08:16 to 08:56 UTC)
+     - ``SIGNOFF FAIL``, as in the first run: frozen PASS (base_layers,
+       ports, pins, outline 0 changes; cells added, removed, resized, moved
+       0; nets_rerouted 2), drc PASS (0 violations, 1,877 s), lvs PASS (25
+       of 25, 1,223 s), routing FAIL on ``top_layer`` alone (the same 44
+       bond-pad ports). check-top-layer PASS; check-revision PASS, 0x0103
+       (with the check of commit da7bdff).
+   * - ``make revision-trial-sim``
+     - The trial's netlist reads 0x0103 (``revision_trial: PASS, REVISION
+       reads 0x0103``); release 1.2's netlist fails the bench, as expected.
+
+The fill changed on Metal2 and Metal3 only near the two nets, on masks that
+change anyway. The rest of this record describes the first run, on the
+release's layers (Metal2 to Metal5).
+
 What was run
 ------------
 
@@ -210,8 +266,9 @@ Failed or not checked
   on the trial's netlist.
 * The dont_touch handling of flow/revision_patch.tcl was not exercised,
   because the cell and both nets had no dont_touch flag.
-* The router took the new wires up to Metal5, so the trial changes eight
-  masks (Metal2 to Metal5, Via1 to Via4). A second try held the scratch
+* In the first run the router took the new wires up to Metal5, so that run
+  changed eight masks (Metal2 to Metal5, Via1 to Via4); the second run
+  above, on Metal2 to Metal4, changes six. A second try held the scratch
   session's routing to Metal2 and Metal3 (06:22 UTC), so that four masks
   would do. The router stopped after 63 iterations with one marker left::
 
@@ -222,7 +279,7 @@ Failed or not checked
   flow/revision_route.tcl had gone on to splice that wiring. It now stops on
   any marker in the router's report, and did so when the Metal2 and Metal3
   route was run again alone (``revision trial: the router left 1
-  violations``). The trial keeps the release's routing layers:
+  violations``). The first run kept the release's routing layers:
   ``make revision-trial FLOW_THREADS=4`` with the stop in place (06:34 to
   06:48 UTC, on the repeat of run spare-3, whose database equals spare-3's)
   wrote a ``6_final.odb``, ``6_final.def`` and ``6_final.v`` byte for byte

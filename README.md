@@ -146,11 +146,17 @@ Weaknesses found on the way, which stay listed:
 - check-spares and the flip-flop counts find spares by name alone; a
   cluster's nearest branch net with room is not always of its unit's own
   gated clock, and antenna diodes count as loads.
-- check-revision reads each bit's value from the type of tie it reaches and
-  only notes a path through an inverting cell. It has no failing case for a
-  tie over 8 inputs or a bit that reaches two ties.
-- A metal-only change as the trial made it takes eight masks; on Metal2 and
-  Metal3 alone the router could not reach `eco_revision_mux_0` cleanly.
+- check-revision as release 1.2's commit 4de0b06 has it read each bit's
+  value from the type of tie it reaches and only noted a path through an
+  inverting cell, so an inverted bit passed it. Since commit da7bdff it
+  inverts the level for each inverting cell on the path, and it has failing
+  cases for an inverted bit, a tie over 8 inputs and a bit on two ties
+  (runs/spare-checks.rst). It counts inversions along the first path that
+  reaches a tie, so a bit that reaches one tie by two paths of different
+  parity would read as the first path says.
+- A metal-only change as the first trial made it took eight masks. The trial
+  now routes on Metal2 to Metal4 and takes six; on Metal2 and Metal3 alone
+  the router could not reach `eco_revision_mux_0` cleanly.
 - The clusters of the sequencer, the SPI block, BIST and the register file's
   second tile lie in one free area about 60 um across, near the control
   units' shared centre.
@@ -170,11 +176,14 @@ rerouted), `drc` and `lvs`; `routing` failed on `top_layer` alone, the same
 44 bond-pad ports, which that trial level does not list as pending, so its
 verdict is `SIGNOFF FAIL`. check-top-layer and check-revision (0x0103)
 passed, and the netlist bench read 0x0103 (and failed, as it must, on release
-1.2's netlist). Of the two nets, one now reaches Metal5, so such a change
-takes eight masks (Metal2 to Metal5 and their vias). Holding the scratch
-route to Metal2 and Metal3 left one Metal2 spacing marker, so the trial keeps
-the release's layers; the route step now stops on any marker the router
-leaves.
+1.2's netlist). In that first run one of the two nets reached Metal5, so the
+change took eight masks. The trial now holds the scratch route to Metal2 to
+Metal4: its second run, revision-trial-2, gave the same verdicts (frozen, drc
+and lvs pass, routing fails on `top_layer` alone; check-revision 0x0103;
+the netlist reads 0x0103), and `make revision-trial-masks`, an XOR of the two
+GDS files by KLayout, finds six masks changed: Metal2 to Metal4 and Via1 to
+Via3. Holding the route to Metal2 and Metal3 left one Metal2 spacing marker,
+and the route step stops on any marker the router leaves.
 
 ![Release 1.2's filled layout, run spare-3](runs/spare-3_layout.png)
 
@@ -384,7 +393,7 @@ judged once on the whole die, with nothing to share out between levels.
 | `make spare-source`, `make spare-synth` | release 1.2's patched copy in build/eco/spare_cells (both patch sets), then its synthesis with the release's settings |
 | `make spare-eco` | release 1.1's database (`make exponent-eco`), the patched synthesis, then the spare cell ECO on that database: REVISION patch, spare clusters, repair, incremental route, the release's tail, final views, seal ring and fill; `make spare-stages` runs the ECO alone on existing inputs |
 | `make spare-frozen` | writes the `[frozen]` exceptions of signoff/acq_chip_spare.toml from the ECO's log |
-| `make revision-trial`, `make revision-trial-signoff`, `make revision-trial-sim` | the metal-only trial on release 1.2's database: REVISION 0x0103 by moving one tie pin, the two touched nets routed with every other wire held, the release's tail; then `frozen` (with `base_layers`), `routing`, `drc` and `lvs` of signoff/acq_chip_revision_trial.toml with check-top-layer and check-revision; then a netlist bench that reads 0x0103 and fails on release 1.2's netlist |
+| `make revision-trial`, `make revision-trial-signoff`, `make revision-trial-sim`, `make revision-trial-masks` | the metal-only trial on release 1.2's database: REVISION 0x0103 by moving one tie pin, the two touched nets routed on Metal2 to Metal4 with every other wire held, the release's tail; then `frozen` (with `base_layers`), `routing`, `drc` and `lvs` of signoff/acq_chip_revision_trial.toml with check-top-layer and check-revision; then a netlist bench that reads 0x0103 and fails on release 1.2's netlist; then an XOR of the two GDS files that fails on a changed mask outside Metal2 to Metal4 and Via1 to Via3 |
 | `make signoff` | the whole flow to GDS with all three releases, then `signoff run` of `acq_chip_spare` and the project checks on release 1.2's database, `check-spares` and `check-revision` included |
 | `make signoff-1.1` | `signoff run` of `acq_chip_eco` and the project checks on release 1.1's database |
 | `make signoff-1.0` | `signoff run` of `acq_chip` and the project checks on release 1.0's database |
