@@ -20,7 +20,7 @@ Second run, revision-trial-2: Metal2 to Metal4, six masks
 ---------------------------------------------------------
 
 The first run below took one new wire up to Metal5, so that it changed eight
-masks. From commit da7bdff on, flow/revision_trial.mk holds the scratch route
+masks. From commit cdecf04 on, flow/revision_trial.mk holds the scratch route
 to Metal2 to Metal4 (``TRIAL_ROUTING_LAYERS``) and pins the trial's thread
 count at 4 (``TRIAL_THREADS``), and ``make revision-trial-masks`` counts the
 masks that change: flow/revision_masks.py runs KLayout's ``strmxor``
