@@ -100,3 +100,5 @@ spare-3,sign-off,0.053,0.0,0.032,,0,853334
 revision-trial,sign-off,,,,,0,
 spare-3-repeat,sign-off --release,0.053,0.0,0.032,,0,853334
 revision-trial-2,sign-off,,,,,0,
+spare-4,release run,0.053,0.0,0.032,,0,853334
+spare-4,sign-off --release,0.053,0.0,0.032,,0,853334
