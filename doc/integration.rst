@@ -591,14 +591,19 @@ register. Use the netlist with SPEF wherever these two paths matter.
 Open items
 ----------
 
-Release 1.2 has so far been built and signed off only in the development run
-``spare-3`` (record runs/spare-3.rst), on release 1.1's database of run
-``exponent-3``. Its sign-off of level ``acq_chip_spare`` leaves the same
-``top_layer`` tool row open, every project check passes, and its hand-off
-views passed ``make handoff-check`` with the same 64 pads and pad currents as
-release 1.1 and slack at the pins within 0.01 ns of release 1.1's (removal at
-the MISO register 0.228 ns at the fast corner, against 0.219 ns). Its clean release run has not
-been made, so the tables above keep release 1.1's figures.
+Release 1.2 was rebuilt from a clean checkout of commit 4de0b06 in run
+``spare-4`` (record runs/spare-4.rst): releases 1.0 and 1.1, then the spare
+cell ECO, with a DEF and netlist byte for byte those of the development run
+``spare-3``. Its sign-off of level ``acq_chip_spare`` leaves the same
+``top_layer`` tool row open, every project check passes, and the release run
+(``signoff run --release``) ended ``SIGNOFF FAIL`` on that row alone. Its
+hand-off views (``make handoff``, run ``spare-4``) replace release 1.1's and
+passed ``make handoff-check`` with the same 64 pads and pad currents as
+release 1.1, and slack at the pins within 0.01 ns of release 1.1's (removal at
+the MISO register 0.228 ns at the fast corner, against 0.219 ns). The tables
+above were written for release 1.1; their pad list and pad currents are
+release 1.2's too (``make handoff-check`` compares them), and the table below
+gives each release's figures.
 
 The pad list, the supply currents and the hand-off views above are those of
 release 1.1: run ``exponent-3`` on commit 2b53c15, rebuilt from a clean
@@ -619,12 +624,12 @@ figure of this document.
    * - Item
      - Release 1.0, run ``closure-7``
      - Release 1.1, run ``exponent-3``
-     - Release 1.2, run ``spare-3`` (development)
+     - Release 1.2, run ``spare-4`` (release run; ``spare-3`` the same)
      - Source
    * - Sign-off verdict
      - SIGNOFF OPEN: routing (a tool row) open; 27 checks pass
      - SIGNOFF OPEN: routing (a tool row) open; 28 checks pass (``frozen`` added)
-     - SIGNOFF OPEN: routing (a tool row) open; 29 checks pass (``lock`` too, run in the project folder)
+     - SIGNOFF OPEN: routing (a tool row) open; 28 checks pass (29 in ``spare-3``, where ``lock`` ran in the project folder)
      - sign-off
    * - Setup slack, slow corner, ``func``
      - +0.054 ns (1 endpoint, the FFT's ``work1_din[11]``)

@@ -8,12 +8,13 @@ The core runs at 106 MHz, holds 40,295 logic cells (run closure-7's netlist) and
 13 SRAM macros, and is implemented flat in a 64-pad ring. Its headline target
 is supply electromigration, derated for 125 C and 15 years.
 
-![Cells by unit and the clk_core trunk, run spare-3 (release 1.2)](runs/spare-3_units.png)
+![Cells by unit and the clk_core trunk, run spare-4 (release 1.2)](runs/spare-4_units.png)
 
-Release 1.2's routed database from run spare-3 is in runs/spare-3_units.png
-(`make unit-picture`; the spare clusters and the REVISION cells are among the
-cells with no unit, in black) and, filled, runs/spare-3_layout.png
-(`make picture`). Release 1.1's run exponent-3 is in runs/exponent-3_units.png
+Release 1.2's routed database from its clean release run spare-4 is in
+runs/spare-4_units.png (`make unit-picture`; the spare clusters and the
+REVISION cells are among the cells with no unit, in black) and, filled,
+runs/spare-4_layout.png (`make picture`; byte for byte the picture of the
+development run spare-3). Release 1.1's run exponent-3 is in runs/exponent-3_units.png
 and runs/exponent-3_layout.png, release 1.0's (run closure-7) as described
 below.
 
@@ -35,9 +36,9 @@ cells and a REVISION (0x0D) that tie cells set, so that later fixes and
 revision numbers need only new metal layers. It was made as an ECO on release
 1.1's final routed database. No release is signed off yet. On all three,
 sign-off leaves one item open, `top_layer`, a row of the tool, and every
-project check passes. Release 1.2 has been built and signed off in the
-development run spare-3 only; its clean release run from a clean checkout
-has not been made yet.
+project check passes. Release 1.2's clean release run, spare-4 on commit
+4de0b06, ended `make signoff` with exit status 0 (`SIGNOFF OPEN`, every
+project check passing), and its `--release` run failed on that row alone.
 
 The open item stands in signoff/pending for each level (`acq_chip`,
 `acq_chip_eco` and `acq_chip_spare`) with its cause: the tool counts the 44
@@ -46,8 +47,8 @@ pad. check-top-layer stands in (no signal wire or via above Metal5, 44 ports
 on their bond pads) and passes. The tool's routing help says that ports count
 towards this limit, which the locked limits set at Metal5 for a die whose
 ports can only stand on TopMetal2 bond pads. It was tried again with signoff
-1.6d on the layouts of runs closure-3, closure-6, closure-7, exponent-3 and
-spare-3 with the same result.
+1.6d on the layouts of runs closure-3, closure-6, closure-7, exponent-3,
+spare-3 and spare-4 with the same result.
 
 IR drop and supply electromigration, the headline, meet their limits with wide
 margins on every release: over all 17 power windows the worst drop is about
@@ -77,11 +78,30 @@ built in CI.
 
 Release 1.2 is release 1.1 with spare cells and a metal-programmable REVISION,
 made as an ECO on release 1.1's final routed database (doc/plan.rst, Spare
-cells). It is not signed off, and its clean release run (`make signoff` from a
-clean checkout, then the hand-off and the `--release` run) has not been made.
-Every figure below comes from the development run spare-3 (record
-runs/spare-3.rst) on release 1.1's database of run exponent-3, with the ECO
-flow of commit da56d3c.
+cells), on commit 4de0b06 (run spare-4), and is not signed off: sign-off
+leaves the `top_layer` tool row open.
+
+Its clean release run, spare-4 (`make signoff FLOW_THREADS=8
+SIGNOFF_THREADS=6` from a clean clone of commit 4de0b06, build folder empty,
+07:34 to 11:04 UTC on 2026-12-23; record runs/spare-4.rst), rebuilt releases
+1.0 and 1.1 and the spare cell ECO, and gave these verdicts, as they came:
+
+- Sign-off of `acq_chip_spare` (`--record`): `SIGNOFF OPEN`, 28 checks pass,
+  only the `top_layer` tool row open (`lock` is not applicable in a clone
+  outside the workplace). runs/signoff.csv came out byte for byte as run
+  spare-3 wrote it.
+- Project checks: PASS, `check-spares` and `check-revision` included;
+  `make signoff` exit status 0.
+- `signoff run signoff/acq_chip_spare.toml --release` (own output folder):
+  `SIGNOFF FAIL`, 29 checks pass (`record` 54 of 54 figures), `routing`
+  fails on `top_layer` alone; exit status 1.
+- `make handoff`, `make handoff-check`, `make pad-list`
+  (`HANDOFF_RUN=spare-4`): PASS; the same 64 pads and currents, the pad
+  list changed in its header alone.
+
+Release 1.2's DEF and netlist came out byte for byte those of the
+development run spare-3 (the ECO flow of commit da56d3c, which commit 4de0b06
+keeps), and every sign-off figure but one run time equals spare-3's.
 
 What changed:
 
@@ -113,9 +133,10 @@ What changed:
 
 The spread of each cluster is 41.8 to 46.1 um (limit 50 um), and each has a
 clock branch net with fewer than 8 loads 19.6 to 84.2 um away (limit 100 um),
-from `check-spares` on run spare-3.
+from `check-spares` on runs spare-3 and spare-4 (the same report).
 
-Verdicts of run spare-3:
+Verdicts of the development run spare-3 (record runs/spare-3.rst), which
+the release run repeated:
 
 - Sign-off of `acq_chip_spare` (`--record`): `SIGNOFF OPEN`, 29 checks pass,
   only the `top_layer` tool row open (the same 44 bond-pad ports as releases
@@ -136,7 +157,7 @@ Verdicts of run spare-3:
   was the second, alone.
 
 Still open: the `top_layer` tool row of level `acq_chip_spare`, with
-check-top-layer standing in and passing, and release 1.2's clean release run.
+check-top-layer standing in and passing (runs spare-3 and spare-4).
 Weaknesses found on the way, which stay listed:
 
 - flow/eco_spare_cells.tcl repeats the repair, route and tail steps of release
@@ -185,14 +206,15 @@ GDS files by KLayout, finds six masks changed: Metal2 to Metal4 and Via1 to
 Via3. Holding the route to Metal2 and Metal3 left one Metal2 spacing marker,
 and the route step stops on any marker the router leaves.
 
-![Release 1.2's filled layout, run spare-3](runs/spare-3_layout.png)
+![Release 1.2's filled layout, run spare-4](runs/spare-4_layout.png)
 
 ### Targets of release 1.2
 
-Figures are from run spare-3 against release 1.1's clean run exponent-3. Slow
-corner is 1.08 V, 125 C.
+Figures are from the clean release run spare-4 (commit 4de0b06) against
+release 1.1's clean run exponent-3; the development run spare-3 gave the same
+figures. Slow corner is 1.08 V, 125 C.
 
-| Target | Limit | Release 1.1 (exponent-3) | Release 1.2 (spare-3, ECO flow of commit da56d3c) | Source |
+| Target | Limit | Release 1.1 (exponent-3) | Release 1.2 (spare-4, commit 4de0b06) | Source |
 |---|---|---|---|---|
 | Core clock, `func` and `bist`, slow corner with OCV | 106 MHz, setup and hold slack >= 0 | setup +0.053 ns; hold +0.187 / +0.130 / +0.033 ns (slow, typical, fast) | setup +0.053 ns; hold +0.187 / +0.129 / +0.032 ns | sign-off `slack` |
 | Recovery and removal | >= 0 | recovery +0.447 ns, removal +0.858 ns (fast +0.219 ns) | recovery +0.438 ns, removal +0.885 ns (fast +0.228 ns) | sign-off `slack` |
