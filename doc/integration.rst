@@ -326,7 +326,7 @@ The host can reset parts of the die without ``rst_n``:
      - aborts a capture without CAPTURE_DONE, clears CAPTURE_BUSY and CAPTURE_VALID, stops packing within two sample periods
    * - Engine
      - RESET.ENGINE_RESET (bit 1 of 0x02) at 1
-     - aborts a search without SEARCH_DONE, clears SEARCH_BUSY, SEARCH_DONE, the peak list and the cycle counts
+     - aborts a search without SEARCH_DONE, clears SEARCH_BUSY, STATUS.SEARCH_DONE (IRQ_STATUS is kept), the peak list and the cycle counts
 
 Each reset bit holds its part in reset while it is 1. A capture or search
 started while its part is in reset is refused with ERROR.IN_RESET, and a
@@ -344,7 +344,7 @@ Clocks and front end
      - What you must drive
    * - ``clk_core`` (pad 11)
      - 106 MHz (9.433 ns)
-     - a free-running clock, also between fixes, because idle power rests on clock gating
+     - a free-running clock, also between fixes, because idle power rests on clock gating. ``clk_core`` must run whenever ``rst_n`` is high
    * - ``clk_sample`` (pad 12)
      - 2.048 MHz (488.281 ns)
      - the front end's sample clock
@@ -461,7 +461,9 @@ start it over SPI and read its result over SPI:
 #. Optionally set bit 2 of IRQ_ENABLE (0x05), so that ``irq`` rises at the end.
 #. Write 0x00000004 to COMMAND (0x01), the frame 0x01 0x00 0x00 0x00 0x04.
 #. Wait for BIST_DONE (STATUS bit 5) or ``irq``. BIST takes 117,760 core
-   cycles of accesses and a few more for each macro, about 1.11 ms at 106 MHz.
+   cycles of accesses and about 16 more for each macro: ``irq`` rises 117,976
+   core cycles (1.11 ms at 106 MHz) after the 32nd data bit of the COMMAND
+   frame.
 #. Read STATUS (0x03). BIST_PASS (bit 6) is 1 when no macro failed.
 #. Read BIST_RESULT (0x09). Bits 12:0 flag a failing macro each, in the order
    BUF0, BUF1, WORK0, WORK1, CODE, BANK0 to BANK7.

@@ -87,6 +87,8 @@ Timing at the pins
      - launched on the falling edge of ``spi_sclk``, 8 ns of output delay
    * - ``rst_n`` to ``spi_cs_n``
      - at least 100 ns from ``rst_n`` rising to ``spi_cs_n`` falling
+   * - ``spi_cs_n`` high between frames
+     - at least 40 ns (one SCLK period)
 
 SPI protocol
 ------------
@@ -96,12 +98,14 @@ starts with ``spi_cs_n`` falling. The first byte holds the direction in bit 7
 (1 is a read) and the register address in bits 6:0.
 
 * A write frame has four data bytes after the address byte. The write takes
-  effect once the 32nd data bit has been taken, even if ``spi_cs_n`` rises
-  right after that bit. Bits after the 32nd are ignored.
+  effect within four core cycles once the 32nd data bit has been taken, even
+  if ``spi_cs_n`` rises right after that bit. Bits after the 32nd are ignored.
 * A read frame has one dummy byte after the address byte, then ``spi_miso``
   carries the 32 data bits. The value is the register as the core saw it during
-  the dummy byte. If the core has not answered by the last dummy bit, because
-  its clock is stopped or it is in reset, the data bits are 0.
+  the dummy byte.
+* ``clk_core`` must run whenever ``rst_n`` is high. SPI frames sent while it is
+  stopped are outside this specification: a read can return an earlier read's
+  data, and a write can be lost or applied late.
 * ``spi_miso`` is 0 during the address and dummy bytes, in the data bytes of a
   write frame and after the 32nd data bit of a read frame. It is released as
   soon as ``spi_cs_n`` rises.
@@ -131,7 +135,7 @@ read-only registers, are ignored. Bits outside the listed fields read 0.
      - COMMAND
      - W
      - 0
-     - 0 CAPTURE, 1 SEARCH, 2 BIST; reads 0
+     - 0 CAPTURE, 1 SEARCH, 2 BIST, 31:3 ignored; reads 0
    * - 0x02
      - RESET
      - RW
@@ -213,6 +217,13 @@ cycles, 23,736, so PERIOD_CYCLES reads 23,736 after every completed search.
 ``irq`` is high while any bit is set in both
 IRQ_STATUS and IRQ_ENABLE. Entry 0 of the peak list is the strongest.
 
+At the end of an operation, its busy bit clears in the same core cycle in which
+its done bits are set in STATUS and IRQ_STATUS: CAPTURE_VALID for a capture,
+SEARCH_DONE for a search (PHASE stays 3 until then), and BIST_DONE and
+BIST_PASS for BIST. A read therefore finds the operation either running or
+done. Only an abort by CAPTURE_RESET or ENGINE_RESET clears the busy bit
+without a done bit.
+
 SEARCH_EXPONENT and REVISION are present from release 1.1. Release 1.0 reads 0
 at both addresses, so a REVISION of 0 tells you that the chip is release 1.0.
 SEARCH_EXPONENT behaves as the peak list does: it reads 0 from the start of a
@@ -236,8 +247,14 @@ The host starts one operation at a time with a write to COMMAND.
   a two-stage synchronizer. Sample 0 of the capture is the one taken at the
   second rising edge of ``clk_sample`` after CAPTURE_BUSY is set, and sample
   ``m`` the one taken ``m`` edges later. If you need to know exactly which
-  samples are stored, hold ``clk_sample`` low from the COMMAND write until
-  CAPTURE_BUSY reads 1.
+  samples are stored, hold ``clk_sample`` low from any time before the 32nd
+  data bit of the COMMAND frame until CAPTURE_BUSY reads 1. This holds for a
+  capture started right after another one too. After ``rst_n`` rises, let
+  ``clk_sample`` make two rising edges before you hold it, because the sample
+  domain leaves reset only then: a capture started earlier takes sample 0 at
+  the fourth rising edge after ``rst_n`` rises. CAPTURE_DONE and CAPTURE_VALID
+  are set within one sample period and eight core cycles after the edge that
+  takes sample 32767.
 * SEARCH latches SEARCH_CONFIG and NCO_WORD, clears SEARCH_DONE, builds the
   code spectrum, correlates the 16 periods and runs the combine pass. At the
   end it sets SEARCH_DONE in STATUS and in IRQ_STATUS, and updates
@@ -249,8 +266,9 @@ The host starts one operation at a time with a write to COMMAND.
   old value until then. It overwrites the burst buffers, so it clears
   CAPTURE_VALID when it starts. BIST makes one memory access per core cycle,
   and March C- makes ten accesses per word. The ten macros of 1024 words and
-  the three of 512 words therefore take 117,760 cycles of accesses, and
-  BIST_BUSY stays set for that time and a few cycles more for each macro.
+  the three of 512 words therefore take 117,760 cycles of accesses. With
+  about 16 cycles more for each macro, ``irq`` rises 117,976 core cycles after
+  the 32nd data bit of the COMMAND frame, and BIST_BUSY stays set until then.
 
 A start that is refused changes nothing but ERROR, and the ERROR bit of
 IRQ_STATUS. A start that meets more than one condition of the table below sets
@@ -263,10 +281,10 @@ the ERROR bit of each.
      - Outcome
    * - any start while a capture, search or BIST runs
      - refused, ERROR.BUSY; the running operation goes on unchanged
-   * - a COMMAND write with more than one bit set
+   * - a COMMAND write with more than one of bits 2:0 set
      - refused, ERROR.COMMAND, and the ERROR bits that each of the requested
        starts meets
-   * - a COMMAND write of 0
+   * - a COMMAND write with bits 2:0 at 0
      - no effect
    * - SEARCH with GPS and PRN outside 1 to 32, or BeiDou outside 6 to 58
      - refused, ERROR.PRN (BeiDou GEO satellites, PRN 1 to 5 and 59 to 63,
@@ -305,8 +323,9 @@ Resets
        sample domain from packing within two sample periods; no CAPTURE_DONE;
        a running search or BIST goes on
    * - RESET.ENGINE_RESET
-     - aborts a search, clears SEARCH_BUSY, SEARCH_DONE, the peak list,
-       SEARCH_CYCLES, PERIOD_CYCLES and SEARCH_EXPONENT; no SEARCH_DONE event;
+     - aborts a search, clears SEARCH_BUSY, STATUS.SEARCH_DONE (IRQ_STATUS is
+       kept), the peak list, SEARCH_CYCLES, PERIOD_CYCLES and SEARCH_EXPONENT;
+       no SEARCH_DONE event;
        a capture or BIST goes on
 
 No port accepts a transfer while the logic behind it is in reset. Samples are

@@ -46,11 +46,12 @@ combine pass. Completion raises ``irq``.
      - quantize, row write to the period matrix
      - 1,024
    * - Period, turnarounds
-     - 21 stage boundaries of 8 cycles and one of 12 after pass C
-     - 180
+     - 4 setup cycles for the start phase, 21 stage boundaries of 8 cycles and
+       one of 12 after pass C
+     - 184
    * - Period total
      - limit 26,000
-     - 23,732
+     - 23,736
    * - Combine pass
      - 2048 delays x 40 hypotheses, one hypothesis a cycle
      - about 82,100
@@ -73,7 +74,8 @@ Samples and burst buffers
 
 Each front-end pair is sign and magnitude: bit 1 is the sign (1 is negative),
 bit 0 the magnitude (1 is 3, 0 is 1), so a component takes the values -3, -1,
-+1 and +3. A sample is the nibble ``{fe_q[1:0], fe_i[1:0]}``.
++1 and +3. A sample is the nibble ``{fe_q[1:0], fe_i[1:0]}``. ``fe_i`` gives
+``x_re`` and ``fe_q`` gives ``x_im``.
 
 Global sample ``m`` (0 to 32767) is stored in buffer ``m >> 14`` (BUF0 or
 BUF1), word ``(m >> 4) & 1023``, nibble ``m & 15`` at bits ``4j+3:4j``. Period
@@ -286,8 +288,8 @@ above bit for bit. A pass first scans the exponents for 32 cycles. It then
 reads column ``a`` once, two cycles before the first hypothesis of delay
 ``2a``, and uses the registered data for delays ``2a`` and ``2a + 1`` (80
 cycles at 16 outputs, 160 at 8). The wrapper's output register must therefore
-hold its data until the next read. ``done`` follows ``start`` by 81,971 cycles
-at 16 outputs and 163,891 at 8.
+hold its data until the next read. ``done`` rises 81,971 cycles after the clock
+edge that takes ``start`` at 16 outputs, and 163,891 at 8.
 
 From release 1.1, ``E_max`` is an output of ``acq_combiner``. Its register
 ``exponent_max`` takes the largest ``E_p`` during the exponent scan at the
@@ -602,10 +604,16 @@ hold uncertainty 50 ps. The crossings are:
 * a 64-bit sample word, held for 16 sample periods and qualified by a toggle
   synchronizer into the core,
 * the capture request, a level synchronized into the sample domain and
-  returned to the core as an acknowledge. A capture raises the request only
-  after the acknowledge has fallen, so the packer always restarts at nibble 0,
-  and takes words only while both are high. The capture reset clears the
-  request at once, which stops the packing within two sample periods,
+  returned to the core as an acknowledge, with a start toggle beside it. The
+  toggle flips at each capture start, one cycle before the request rises, and
+  is synchronized into the sample domain and returned as well. The packer
+  restarts at nibble 0 when it sees the toggle change, also when
+  ``clk_sample`` was held and the request never fell in the sample domain
+  between two captures. The core takes words only while the request and its
+  acknowledge are high and the returned toggle equals its own. The capture
+  reset clears the request at once, which stops the packing within two sample
+  periods. It keeps the toggle and its return, so that a capture after an
+  abort is told apart from the aborted one,
 * an SPI write (held address and data, toggle synchronizer into the core),
 * an SPI read (address held in the SPI domain and qualified by a toggle
   synchronizer into the core, read data held in the core and qualified by an
