@@ -252,9 +252,10 @@ The host starts one operation at a time with a write to COMMAND.
   capture started right after another one too. After ``rst_n`` rises, let
   ``clk_sample`` make two rising edges before you hold it, because the sample
   domain leaves reset only then: a capture started earlier takes sample 0 at
-  the fourth rising edge after ``rst_n`` rises. CAPTURE_DONE and CAPTURE_VALID
-  are set within one sample period and eight core cycles after the edge that
-  takes sample 32767.
+  the fourth rising edge after ``rst_n`` rises. The capture ends at the rising
+  edge of ``clk_sample`` after the one that takes sample 32767, so the clock
+  must run one edge past the last sample. CAPTURE_DONE and CAPTURE_VALID are
+  set within eight core cycles after that edge.
 * SEARCH latches SEARCH_CONFIG and NCO_WORD, clears SEARCH_DONE, builds the
   code spectrum, correlates the 16 periods and runs the combine pass. At the
   end it sets SEARCH_DONE in STATUS and in IRQ_STATUS, and updates
