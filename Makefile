@@ -5,12 +5,14 @@ CONFIG = signoff/acq_chip.toml
 ECO_CONFIG = signoff/acq_chip_eco.toml
 ECO_DESIGN = eco/search_exponent/design.json
 SPARE_CONFIG = signoff/acq_chip_spare.toml
+REPAIR_CONFIG = signoff/acq_chip_repairs.toml
 SIGNOFF_THREADS ?= 8
 
-.PHONY: test model-test cases unit bench eco-bench spare-bench mutants early signoff signoff-1.1 signoff-1.0 clean
+.PHONY: test model-test cases unit bench eco-bench spare-bench repair-bench mutants early signoff signoff-1.2 signoff-1.1 \
+  signoff-1.0 clean
 
 # Run what CI runs
-test: model-test unit bench eco-bench spare-bench ci-flow early
+test: model-test unit bench eco-bench spare-bench repair-unit repair-bench ci-flow early
 
 # Check the reference model against its known answers
 model-test:
@@ -46,10 +48,22 @@ early: place
 spare-bench: spare-source
 	signoff run $(SPARE_CONFIG) -j $(SIGNOFF_THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/spare_bench
 
-# Rebuild releases 1.0 and 1.1 and the spare cell ECO to GDS, then run sign-off and the
-# project checks on the release 1.2 database
-# The run renews the acq_chip_spare rows of runs/signoff.csv, which is committed with them.
-signoff: spare-eco
+# Run the patched bench and its mutants under release 1.3's sign-off
+repair-bench: repair-source
+	signoff run $(REPAIR_CONFIG) -j $(SIGNOFF_THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/repair_bench
+
+# Rebuild releases 1.0 to 1.2 and the repair ECO to GDS, then run sign-off and the
+# project checks on the release 1.3 database
+# The run renews the acq_chip_repairs rows of runs/signoff.csv, which is committed with them.
+signoff: repair-eco
+	status=0; \
+	signoff run $(REPAIR_CONFIG) -j $(SIGNOFF_THREADS) --record --out build/signoff/acq_chip_repairs || status=1; \
+	$(MAKE) -f signoff/scripts.mk project-checks CHECK_RESULTS=$(REPAIR_RESULTS) SIGNOFF_RUN=build/signoff/acq_chip_repairs \
+	  DESIGN_JSON=$(REPAIR_DESIGN) SPARE_FLOPS=24 REVISION_VALUE=$(REPAIR_REVISION) RELEASE_CHECKS="check-spares check-revision" || status=1; \
+	exit $$status
+
+# Sign-off and the project checks of release 1.2's database
+signoff-1.2: spare-eco
 	status=0; \
 	signoff run $(SPARE_CONFIG) -j $(SIGNOFF_THREADS) --record --out build/signoff/acq_chip_spare || status=1; \
 	$(MAKE) -f signoff/scripts.mk project-checks CHECK_RESULTS=$(SPARE_RESULTS) SIGNOFF_RUN=build/signoff/acq_chip_spare \
@@ -75,4 +89,5 @@ include flow/flow.mk
 include flow/handoff.mk
 include flow/eco_search_exponent.mk
 include flow/eco_spare_cells.mk
+include flow/eco_repairs.mk
 include flow/revision_trial.mk

@@ -1,7 +1,7 @@
 diff -ruN a/tb/acq_chip_tb.sv b/tb/acq_chip_tb.sv
 --- a/tb/acq_chip_tb.sv
 +++ b/tb/acq_chip_tb.sv
-@@ -29,9 +29,17 @@
+@@ -29,9 +29,20 @@
    localparam int  WINDOW_GUARD_CYCLES = 64;
    localparam int  BIST_GUARD_CYCLES = 32;
    localparam real IDLE_NS = 20_000.0;
@@ -13,6 +13,9 @@ diff -ruN a/tb/acq_chip_tb.sv b/tb/acq_chip_tb.sv
 +  localparam int  END_FIRST_THIRD = -2;
 +  localparam int  END_ATTEMPTS = 8;
 +  localparam int  END_READS = 5;
++  localparam int  ABORT_WORD = 250;
++  localparam int  ABORT_RATE_EDGES = 48;
++  localparam int  ABORT_LATE_EDGES = 64;
  
 -  // Cases of the release 1.2 copy, whose expected words end in SEARCH_EXPONENT
 -  localparam string CASE_FOLDER = "build/eco/spare_cells/tests/cases/";
@@ -21,7 +24,7 @@ diff -ruN a/tb/acq_chip_tb.sv b/tb/acq_chip_tb.sv
    localparam int    CASE_WORDS = 35;
    localparam int    EXPONENT_WORD = 34;
  
-@@ -74,13 +82,16 @@
+@@ -74,13 +85,16 @@
  
    // Bench state
    real     core_period_ns = 9.433;
@@ -38,7 +41,7 @@ diff -ruN a/tb/acq_chip_tb.sv b/tb/acq_chip_tb.sv
    bit      irq_seen = 1'b0;
  
    logic [3:0]  case_samples [SAMPLES];
-@@ -97,29 +108,31 @@
+@@ -97,29 +111,31 @@
    bit [6:0]  unmapped_addresses [9] = '{7'h0E, 7'h0F, 7'h20, 7'h21, 7'h30, 7'h40, 7'h55, 7'h60, 7'h7F};
    int        abort_lengths [6] = '{3, 8, 9, 20, 38, 39};
  
@@ -77,7 +80,7 @@ diff -ruN a/tb/acq_chip_tb.sv b/tb/acq_chip_tb.sv
        period_ps = $rtoi(sample_period_ns * 1000.0 + 0.5);
        clk_sample = 1'b1;
        #((period_ps / 2) * 1ps);
-@@ -146,6 +159,7 @@
+@@ -146,6 +162,7 @@
      if (irq === 1'b1 && !irq_seen) begin
        irq_seen = 1'b1;
        irq_rise_time = $realtime;
@@ -85,7 +88,7 @@ diff -ruN a/tb/acq_chip_tb.sv b/tb/acq_chip_tb.sv
      end
    end
  
-@@ -196,6 +210,8 @@
+@@ -196,6 +213,8 @@
        while (requests_done == host.requests_queued)
          @(posedge clk_core);
        request = host.requests.pop_front();
@@ -94,7 +97,7 @@ diff -ruN a/tb/acq_chip_tb.sv b/tb/acq_chip_tb.sv
        reset_count_at_start = reset_count;
        checks_enabled = rst_n;
        if (request.kind == OP_NOTE) begin
-@@ -1360,6 +1376,363 @@
+@@ -1360,6 +1379,511 @@
    endtask
  
    //--------------------------------------------------------------------------
@@ -455,10 +458,158 @@ diff -ruN a/tb/acq_chip_tb.sv b/tb/acq_chip_tb.sv
 +  endtask
 +
 +  //--------------------------------------------------------------------------
++  // test=abort_restart: a capture aborted by CAPTURE_RESET with clk_sample
++  // held low, and the capture started in the first frame after RESET returns
++  // to 0 while clk_sample is still held, stores from the second edge after
++  // CAPTURE_BUSY on. Each aborted capture starts with clk_sample running and
++  // is held after a sample counted from its own sample 0: first after the
++  // last sample of a word, then after the one before it, which leaves the
++  // aborted word one sample short when clk_sample runs again. Each restarted
++  // capture must end at the edge after its sample 32767, and the second one
++  // takes gps_workload, which is searched and compared with the model.
++  // Captures run at sixteen times the sample rate, except near their start,
++  // the release and their end.
++
++  // CAPTURE with clk_sample running at the sample rate. The 32nd data bit
++  // comes a quarter period after an edge, so CAPTURE_BUSY is set well ahead
++  // of the next edge, and sample 0 is taken at the edge after that one.
++  task automatic start_running_capture(input string what, output int first_edge);
++    realtime edge_time;
++    realtime bit_time;
++    int      period_ps;
++    int      edges_ahead;
++    int      bit_edge;
++
++    wait_spi();
++    period_ps = $rtoi(sample_period_ns * 1000.0 + 0.5);
++    edges_ahead = int'($ceil((WRITE_LAST_BIT_NS + 100.0) * 1000.0 / period_ps));
++    @(posedge clk_sample);
++    edge_time = $realtime;
++    #1;
++    bit_edge = sample_edge + edges_ahead;
++    bit_time = edge_time + (edges_ahead * period_ps + period_ps / 4) / 1000.0;
++    host.reg_write_at(ADDR_COMMAND, COMMAND_CAPTURE, bit_time - WRITE_LAST_BIT_NS);
++    wait_spi();
++    if (last_bit_time - bit_time > 0.0015 || bit_time - last_bit_time > 0.0015)
++      host.abort($sformatf("%s: 32nd data bit at %0.3f ns, aimed at %0.3f ns", what, last_bit_time, bit_time));
++    if (sample_edge != bit_edge)
++      host.abort($sformatf("%s: clk_sample at edge %0d after the frame, expected %0d", what, sample_edge, bit_edge));
++    host.check_status(STATUS_FLAGS, STATUS_CAPTURE_BUSY, {"after ", what});
++    host.check_reg(ADDR_ERROR, 32'h0, {"ERROR after ", what});
++    wait_spi();
++    first_edge = bit_edge + FIRST_SAMPLE_EDGE;
++    host.note($sformatf("%s: 32nd data bit a quarter period after edge %0d, sample 0 at edge %0d", what, bit_edge,
++                        first_edge));
++  endtask
++
++  // Give clk_sample edges up to the one numbered last_edge, then hold it low.
++  // The count is set just after an edge, so that no edge is in progress.
++  task automatic hold_sample_after(input int last_edge);
++    @(posedge clk_sample);
++    #1;
++    if (last_edge <= sample_edge)
++      host.abort($sformatf("hold after edge %0d asked for at edge %0d", last_edge, sample_edge));
++    sample_edges_left = last_edge - sample_edge;
++    while (sample_edges_left != 0 || clk_sample)
++      @(posedge clk_core);
++  endtask
++
++  // Capture number aborted after its sample held_sample, and the next one
++  // started behind it and run to its end
++  task automatic abort_and_restart(input int number, input int held_sample);
++    int    first_edge;
++    int    held_edge;
++    int    end_edges;
++    string what;
++
++    // Capture to abort
++    host.step($sformatf("capture %0d, clk_sample running, to be held after its sample %0d with %0d samples of word %0d taken",
++                        number, held_sample, held_sample % 16 + 1, held_sample / 16));
++    sample_period_ns = SAMPLE_PERIOD_NS;
++    start_running_capture($sformatf("CAPTURE %0d", number), first_edge);
++    while (sample_edge < first_edge + ABORT_RATE_EDGES)
++      @(posedge clk_core);
++    sample_period_ns = SAMPLE_PERIOD_NS / 16.0;
++    hold_sample_after(first_edge + held_sample);
++    held_edge = sample_edge;
++    host.note($sformatf("clk_sample held low after edge %0d, sample %0d of capture %0d", held_edge,
++                        held_edge - first_edge, number));
++
++    // Abort and restart, clk_sample held
++    what = $sformatf("CAPTURE %0d in the first frame after CAPTURE_RESET", number + 1);
++    host.step("CAPTURE_RESET, RESET 0, then CAPTURE, clk_sample held low");
++    host.check_status(STATUS_FLAGS, STATUS_CAPTURE_BUSY, "with clk_sample held");
++    host.reg_write(ADDR_RESET, RESET_CAPTURE);
++    host.check_status(STATUS_FLAGS, 32'h0, "with CAPTURE_RESET and clk_sample held");
++    host.check_reg(ADDR_IRQ_STATUS, 32'h0, "IRQ_STATUS with CAPTURE_RESET");
++    host.reg_write(ADDR_RESET, 32'h0);
++    start_held_capture(what);
++    host.check_reg(ADDR_IRQ_STATUS, 32'h0, {"IRQ_STATUS after ", what});
++    wait_spi();
++    if (irq !== 1'b0)
++      host.fail($sformatf("irq high after %s", what));
++    if (sample_edge != held_edge)
++      host.fail($sformatf("clk_sample gave %0d edges while held", sample_edge - held_edge));
++
++    // Give the first edges after the release at the sample rate. The edges
++    // ahead of the restarted sample 0 can complete the aborted word, and the
++    // chip has one sample period to tell it from the words of the new
++    // capture, which at sixteen times the rate is only about three core cycles.
++    host.step($sformatf("capture %0d, clk_sample released, sample 0 at edge %0d", number + 1, file_base_edge));
++    irq_seen = 1'b0;
++    sample_period_ns = SAMPLE_PERIOD_NS;
++    sample_edges_left = -1;
++    while (sample_edge < file_base_edge + ABORT_RATE_EDGES)
++      @(posedge clk_core);
++    host.check_status(STATUS_FLAGS, STATUS_CAPTURE_BUSY, "after the release");
++    host.check_reg(ADDR_IRQ_STATUS, 32'h0, "IRQ_STATUS after the release");
++    host.check_reg(ADDR_ERROR, 32'h0, "ERROR after the release");
++    wait_spi();
++    sample_period_ns = SAMPLE_PERIOD_NS / 16.0;
++
++    // Give the last edges at the sample rate, so that CAPTURE_DONE comes
++    // ahead of the edge after the one that ends the capture
++    while (sample_edge < file_base_edge + SAMPLES - ABORT_RATE_EDGES)
++      @(posedge clk_core);
++    sample_period_ns = SAMPLE_PERIOD_NS;
++    while (!irq_seen && sample_edge < file_base_edge + SAMPLES + ABORT_LATE_EDGES)
++      @(posedge clk_core);
++    if (!irq_seen)
++      host.abort($sformatf("no CAPTURE_DONE of capture %0d by edge %0d after its sample 0", number + 1,
++                           SAMPLES + ABORT_LATE_EDGES));
++    end_edges = irq_rise_edge - file_base_edge;
++    host.note($sformatf("capture %0d: irq after edge %0d from its sample 0", number + 1, end_edges));
++    if (end_edges != SAMPLES)
++      host.fail($sformatf("capture %0d ended at edge %0d from its sample 0, expected %0d, the edge after sample %0d",
++                          number + 1, end_edges, SAMPLES, SAMPLES - 1));
++    wait_event(IRQ_CAPTURE_DONE, capture_timeout_ns(), $sformatf("CAPTURE_DONE of capture %0d", number + 1));
++    host.check_status(STATUS_FLAGS | STATUS_PHASE, STATUS_CAPTURE_VALID, $sformatf("after capture %0d", number + 1));
++    host.check_reg(ADDR_ERROR, 32'h0, $sformatf("ERROR after capture %0d", number + 1));
++    wait_spi();
++  endtask
++
++  task automatic test_abort_restart();
++    case_name = "gps_workload";
++    load_case(case_name, 1'b0);
++    start_chip(SAMPLE_PERIOD_NS);
++    host.reg_write(ADDR_IRQ_ENABLE, IRQ_CAPTURE_DONE);
++
++    // Abort at a word boundary, then one sample before one
++    abort_and_restart(1, 16 * ABORT_WORD + 15);
++    abort_and_restart(3, 16 * ABORT_WORD + 14);
++
++    // Search of the last capture
++    run_search(1'b0);
++    check_search_cycles(1'b0);
++    check_peaks(case_name);
++    wait_spi();
++  endtask
++
++  //--------------------------------------------------------------------------
    // Test selection and watchdog
    initial begin
      real limit_ms;
-@@ -1367,16 +1740,18 @@
+@@ -1367,16 +1891,19 @@
      if ($value$plusargs("test=%s", host.test_name) == 0)
        host.test_name = "workload";
      case (host.test_name)
@@ -483,11 +634,12 @@ diff -ruN a/tb/acq_chip_tb.sv b/tb/acq_chip_tb.sv
 +      "two_searches":    limit_ms = 24.0;
 +      "capture_restart": limit_ms = 10.0;
 +      "search_at_end":   limit_ms = 20.0;
++      "abort_restart":   limit_ms = 12.0;
 +      default:           limit_ms = 0.0;
      endcase
      if (limit_ms == 0.0) begin
        host.abort($sformatf("unknown test %s", host.test_name));
-@@ -1436,5 +1811,21 @@
+@@ -1436,5 +1963,29 @@
        host.finish();
      end
    end
@@ -504,6 +656,14 @@ diff -ruN a/tb/acq_chip_tb.sv b/tb/acq_chip_tb.sv
 +    #1;
 +    if (host.test_name == "search_at_end") begin
 +      test_search_at_end();
++      host.finish();
++    end
++  end
++
++  initial begin
++    #1;
++    if (host.test_name == "abort_restart") begin
++      test_abort_restart();
 +      host.finish();
 +    end
 +  end

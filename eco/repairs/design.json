@@ -77,7 +77,8 @@
       "+test=strong_period",
       "+test=two_searches",
       "+test=capture_restart",
-      "+test=search_at_end"
+      "+test=search_at_end",
+      "+test=abort_restart"
     ]
   },
   "spec": "doc/plan.rst",

@@ -9,7 +9,7 @@ diff -ruN a/rtl/acq_capture.sv b/rtl/acq_capture.sv
    input  logic        run,
  
    output logic        buf_men,
-@@ -29,12 +30,18 @@
+@@ -29,12 +30,19 @@
    logic [3:0]  nibble;
    logic        word_toggle;
    logic        request_sample;
@@ -23,12 +23,13 @@ diff -ruN a/rtl/acq_capture.sv b/rtl/acq_capture.sv
    logic        request;
    logic        request_ack;
 +  logic        request_toggle;
++  logic        run_seen_kept;
 +  logic        request_toggle_ack;
 +  logic        word_taken;
    logic        word_toggle_core;
    logic        word_toggle_seen;
    logic        word_arrived;
-@@ -56,18 +63,41 @@
+@@ -56,18 +64,41 @@
      .q     (request_sample)
    );
  
@@ -71,17 +72,19 @@ diff -ruN a/rtl/acq_capture.sv b/rtl/acq_capture.sv
      end else begin
        nibble <= nibble + 4'd1;
        if (nibble == 4'd15) begin
-@@ -100,16 +130,27 @@
+@@ -100,16 +131,29 @@
      .q     (request_ack)
    );
  
-+  // Return the start toggle too
-+  // The toggle and its return keep their state through CAPTURE_RESET, so a
-+  // capture started after an abort is told apart from the aborted one.
++  // Return the start toggle once the packer has restarted on it
++  // The synchronizer's output can change at the edge that completes a word of
++  // the aborted capture, so the toggle is returned one edge later. The toggle
++  // and its return keep their state through CAPTURE_RESET, so a capture
++  // started after an abort is told apart from the aborted one.
 +  acq_sync #(.WIDTH(1)) u_ack_toggle_sync (
 +    .clk   (clk),
 +    .rst_n (rst_core_n),
-+    .d     (request_toggle_sample),
++    .d     (request_toggle_seen),
 +    .q     (request_toggle_ack)
 +  );
 +
@@ -106,7 +109,7 @@ diff -ruN a/rtl/acq_capture.sv b/rtl/acq_capture.sv
  
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
-@@ -139,7 +180,7 @@
+@@ -139,7 +183,7 @@
        // may close right after it
        if (~active | ~run | last_write) begin
          request <= 1'b0;
@@ -115,7 +118,7 @@ diff -ruN a/rtl/acq_capture.sv b/rtl/acq_capture.sv
          request <= 1'b1;
        end
  
-@@ -151,13 +192,23 @@
+@@ -151,13 +195,29 @@
      end
    end
  
@@ -130,11 +133,17 @@ diff -ruN a/rtl/acq_capture.sv b/rtl/acq_capture.sv
    end
  
 +  // Flip the start toggle as active rises
++  // It keeps its own copy of run, because CAPTURE_RESET clears run_seen while
++  // run is still high for a cycle, which would look like a start.
 +  always_ff @(posedge clk or negedge rst_core_n) begin
 +    if (!rst_core_n) begin
++      run_seen_kept <= 1'b0;
 +      request_toggle <= 1'b0;
-+    end else if (run & ~run_seen) begin
-+      request_toggle <= ~request_toggle;
++    end else begin
++      run_seen_kept <= run;
++      if (run & ~run_seen_kept) begin
++        request_toggle <= ~request_toggle;
++      end
 +    end
 +  end
 +
@@ -167,26 +176,35 @@ diff -ruN a/rtl/acq_regs.sv b/rtl/acq_regs.sv
 diff -ruN a/rtl/acq_sequencer.sv b/rtl/acq_sequencer.sv
 --- a/rtl/acq_sequencer.sv
 +++ b/rtl/acq_sequencer.sv
-@@ -91,6 +91,9 @@
+@@ -91,6 +91,10 @@
    logic        capture_states;
    logic        search_states;
    logic        bist_states;
 +  logic        capture_end;
 +  logic        search_end;
 +  logic        bist_end;
++  logic        ending;
    logic        events;
  
    // Synchronize the SPI toggles
-@@ -147,7 +150,7 @@
+@@ -143,11 +147,15 @@
+   assign prn_ok = system ? (prn >= 6'd6 && prn <= 6'd58) : (prn >= 6'd1 && prn <= 6'd32);
+ 
+   // Flag every condition that the requested starts meet
++  // In the cycle after an end the state is idle already, but the busy bits
++  // and the done events still mark the operation as running.
++  assign ending = capture_done_event | search_done_event | bist_done_event;
++
+   always_comb begin
      refusal = '0;
      if (command_valid) begin
        refusal[ERROR_COMMAND] = (command != 3'b000) & ~single_command;
 -      refusal[ERROR_BUSY] = (command != 3'b000) & (state != IDLE);
-+      refusal[ERROR_BUSY] = (command != 3'b000) & (capture_busy | search_busy | bist_busy);
++      refusal[ERROR_BUSY] = (command != 3'b000) & ((state != IDLE) | ending);
        refusal[ERROR_IN_RESET] = (command[0] & capture_reset) | (command[1] & engine_reset);
        refusal[ERROR_PRN] = command[1] & ~prn_ok;
        refusal[ERROR_NO_CAPTURE] = command[1] & ~capture_valid;
-@@ -210,6 +213,13 @@
+@@ -210,6 +218,13 @@
      end
    end
  
@@ -200,7 +218,7 @@ diff -ruN a/rtl/acq_sequencer.sv b/rtl/acq_sequencer.sv
    assign capture_states = (state_next == CAPTURE_PREP) | (state_next == CAPTURE_RUN);
    assign search_states = (state_next == SEARCH_PREP) | (state_next == CODE) | (state_next == PERIODS) | (state_next == COMBINE_PREP) | (state_next == COMBINE);
    assign bist_states = (state_next == BIST_PREP) | (state_next == BIST_RUN);
-@@ -254,14 +264,14 @@
+@@ -254,14 +269,14 @@
        buf_user <= search_states;
        bank_user <= (state_next == COMBINE_PREP) | (state_next == COMBINE);
  
@@ -219,7 +237,22 @@ diff -ruN a/rtl/acq_sequencer.sv b/rtl/acq_sequencer.sv
          phase <= 3'd3;
        end else begin
          phase <= 3'd0;
-@@ -294,11 +304,11 @@
+@@ -272,11 +287,13 @@
+   assign status_period = (phase == 3'd2) ? period : 4'd0;
+ 
+   // Count the cycles of a search
++  // The count starts at 1, because the done event takes it in the last busy
++  // cycle, before that cycle has been counted.
+   always_ff @(posedge clk or negedge rst_n) begin
+     if (!rst_n) begin
+       search_cycles <= '0;
+     end else if (state == IDLE && state_next == SEARCH_PREP) begin
+-      search_cycles <= '0;
++      search_cycles <= 20'd1;
+     end else if (search_busy && search_cycles != 20'hFFFFF) begin
+       search_cycles <= search_cycles + 20'd1;
+     end
+@@ -294,11 +311,11 @@
        error_event <= '0;
      end else begin
        capture_start_event <= (state == IDLE) & (state_next == CAPTURE_PREP);
