@@ -2,8 +2,10 @@
 
 # Chains 0 to 12 are clocked by clk_core, chain 13 by clk_sample and chain 14 by spi_sclk.
 # Every mode times them, because a scan data pin keeps its checks whatever scan_en is.
-# The tester changes them 3 ns after its clock edge, later than the tree's insertion
-# delay, so that the chain heads need no hold delay, and early enough for the core period.
+# Releases 1.0 to 1.2 take them changing exactly 3 ns after the tester's clock edge, with
+# no tolerance. At the slow corner the tree's insertion delay reaches 3.1 ns, and hold at
+# the chain heads rests on the pad and wire delay of each path. acq_chip_scan_window.sdc
+# gives release 1.3 a window.
 set core_outside [list -clock clk_core]
 for {set chain 0} {$chain < 13} {incr chain} {
   set_input_delay {*}$core_outside -max 3.0 [get_ports "scan_in\[$chain\]"]

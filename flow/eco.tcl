@@ -17,7 +17,9 @@ foreach corner {slow fast} {
 set pass $::env(ECO_PASS)
 puts "ECO pass $pass on $::env(ECO_DB)"
 read_db $::env(ECO_DB)
-read_sdc constraints/acq_chip_flow.sdc
+# A release may add its own constraint files after the flow's
+set sdc_files [expr {[info exists ::env(ECO_SDC)] ? $::env(ECO_SDC) : "constraints/acq_chip_flow.sdc"}]
+foreach sdc $sdc_files { read_sdc $sdc }
 source $kit/setRC.tcl
 set_propagated_clock [all_clocks]
 # Keep the platform's and the flow's cells out of repair

@@ -3,6 +3,7 @@
 
 import argparse
 import collections
+import fnmatch
 import random
 import re
 import sys
@@ -266,14 +267,33 @@ def functional_pins(netlist, name):
                   if n is not None and p not in SCAN_PINS and netlist.direction(cell["master"], p) == "input")
 
 
-def match_registers(old, new):
+def base_name(name):
+    """A register's name without the type suffix that synthesis appends ($_DFFE_PN0P_ and the like)."""
+    return re.sub(r'\$_[A-Z0-9_]+$', '', name)
+
+
+def match_registers(old, new, by_base=False):
     """Pair the new netlist's registers with the database's, by name, then by their inputs."""
     old_registers = {n for n in old.cells if old.is_register(n)}
     new_registers = [n for n in new.cells if new.is_register(n)]
     known = {n for n in new_registers if n in old_registers}
     new.alias = {n: n for n in known}
-    new.known = known
     log(f"{len(known)} of {len(new_registers)} registers matched by name")
+    if by_base:
+        # A register whose type changed keeps its name but not its suffix
+        old_bases = collections.defaultdict(list)
+        for name in old_registers - set(new.alias.values()):
+            old_bases[base_name(name)].append(name)
+        new_bases = collections.defaultdict(list)
+        for name in new_registers:
+            if name not in known:
+                new_bases[base_name(name)].append(name)
+        for base, names in sorted(new_bases.items()):
+            if len(names) == 1 and len(old_bases.get(base, [])) == 1:
+                new.alias[names[0]] = old_bases[base][0]
+                known.add(names[0])
+                log(f"register {names[0]} matched by name to {old_bases[base][0]}")
+    new.known = known
     self_seeds = {}
     old_keys = {}
     for rounds in range(1, 200):
@@ -315,6 +335,10 @@ def main():
     parser.add_argument("--prefix", required=True, help="name prefix of the new cells and nets")
     parser.add_argument("--out", required=True, help="patch file for the database")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--match-base", action="store_true",
+                        help="also pair registers whose names differ only in the type suffix of synthesis")
+    parser.add_argument("--ignore", nargs="*", default=[],
+                        help="database cells that the new netlist leaves out and the patch must not touch, as glob patterns")
     options = parser.parse_args()
 
     random.seed(options.seed)
@@ -324,6 +348,15 @@ def main():
     physical = [n for n, c in old_cells.items() if c["master"] not in liberty and not c["pins"]]
     for name in physical:
         del old_cells[name]
+
+    # Leave out cells that stand apart from the logic, such as spare cells
+    ignored = [n for n in old_cells if any(fnmatch.fnmatchcase(n, pattern) for pattern in options.ignore)]
+    for name in ignored:
+        del old_cells[name]
+    if options.ignore:
+        log(f"{len(ignored)} database cells left out ({' '.join(options.ignore)})")
+        if not ignored:
+            raise ValueError(f"no database cell matches {' '.join(options.ignore)}")
     new_cells, new_ports = read_verilog(options.new)
     log(f"database {len(old_cells)} cells ({len(physical)} physical cells aside), new netlist {len(new_cells)} cells")
     seeds = {}
@@ -331,7 +364,7 @@ def main():
     new = Netlist(new_cells, new_ports, liberty, seeds)
 
     # Registers of the new netlist against the database's
-    added, left = match_registers(old, new)
+    added, left = match_registers(old, new, options.match_base)
     log(f"{len(added)} registers not in the database: {' '.join(added)}")
     if left:
         raise ValueError(f"{len(left)} database registers have no match: {' '.join(left[:20])}")

@@ -17,7 +17,9 @@ foreach corner {slow fast} {
   }
 }
 read_db $::env(SLACK_ODB)
-read_sdc constraints/acq_chip_flow.sdc
+# A release may add its own constraint files after the flow's
+set sdc_files [expr {[info exists ::env(SLACK_SDC)] ? $::env(SLACK_SDC) : "constraints/acq_chip_flow.sdc"}]
+foreach sdc $sdc_files { read_sdc $sdc }
 source $kit/setRC.tcl
 set_propagated_clock [all_clocks]
 source flow/rc_corners.tcl

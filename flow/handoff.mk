@@ -1,8 +1,11 @@
 # Hand-off views
 
-# Release 1.2: the spare cell ECO's database and its sign-off run
-HANDOFF_RESULTS ?= $(or $(SPARE_RESULTS),build/flow/results/ihp-sg13g2/acq_chip/spare_cells_eco)
-HANDOFF_SIGNOFF ?= build/signoff/acq_chip_spare
+# Release 1.3: the repair ECO's database, its sign-off run and its mode constraints
+HANDOFF_RESULTS ?= $(or $(REPAIR_RESULTS),build/flow/results/ihp-sg13g2/acq_chip/repairs_eco)
+HANDOFF_SIGNOFF ?= build/signoff/acq_chip_repairs
+HANDOFF_SDC_func = constraints/acq_chip_func.sdc constraints/acq_chip_scan_window.sdc
+HANDOFF_SDC_bist = constraints/acq_chip_bist.sdc constraints/acq_chip_scan_window.sdc
+HANDOFF_SDC_shift = constraints/acq_chip_shift.sdc constraints/acq_chip_scan_window.sdc constraints/acq_chip_shift_window.sdc
 HANDOFF_DIR ?= build/handoff
 HANDOFF_RUN ?= $(or $(FLOW_VARIANT),final)
 HANDOFF_THREADS ?= 3
@@ -46,11 +49,9 @@ handoff:
 	cp $(HANDOFF_RESULTS)/6_final.gds $(HANDOFF_DIR)/acq_chip.gds
 	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_ODB=$(HANDOFF_RESULTS)/6_final.odb \
 	  $(HANDOFF_OPENROAD) flow/handoff_views.tcl
-	for mode in $(HANDOFF_MODES); do \
-	  HANDOFF_SDC_IN=constraints/acq_chip_$$mode.sdc HANDOFF_SDC_OUT=$(HANDOFF_DIR)/acq_chip_$$mode.sdc \
-	    tclsh flow/handoff_sdc.tcl || exit 1; \
-	done
-	HANDOFF_SDC_IN=constraints/acq_chip_func.sdc HANDOFF_SDC_OUT=$(HANDOFF_WORK)/acq_chip_func_model.sdc HANDOFF_NO_DRIVER=1 \
+	$(foreach mode,$(HANDOFF_MODES),HANDOFF_SDC_IN="$(HANDOFF_SDC_$(mode))" HANDOFF_SDC_OUT=$(HANDOFF_DIR)/acq_chip_$(mode).sdc \
+	  tclsh flow/handoff_sdc.tcl || exit 1;)
+	HANDOFF_SDC_IN="$(HANDOFF_SDC_func)" HANDOFF_SDC_OUT=$(HANDOFF_WORK)/acq_chip_func_model.sdc HANDOFF_NO_DRIVER=1 \
 	  tclsh flow/handoff_sdc.tcl
 	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_corner,$(corner)))
 	PAD_LIST_ODB=$(HANDOFF_RESULTS)/6_final.odb PAD_LIST_IR=$(HANDOFF_SIGNOFF) PAD_LIST_RUN=$(HANDOFF_RUN) \

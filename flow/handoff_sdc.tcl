@@ -29,13 +29,18 @@ proc inline {path} {
   return $text
 }
 
-set text [inline $mode_sdc]
+# A mode may list more files, each read after the one before
+set text ""
+foreach path $mode_sdc {
+  if {$text ne ""} { append text "# $path\n" }
+  append text [inline $path]
+}
 
 # Write the copy
 if {$keep_driver} {
-  set title "# Constraints of [file rootname [file tail $mode_sdc]] as signed off, $mode_sdc with its sourced files in place, written by flow/handoff_sdc.tcl"
+  set title "# Constraints of [file rootname [file tail [lindex $mode_sdc 0]]] as signed off, [join $mode_sdc { and }] with their sourced files in place, written by flow/handoff_sdc.tcl"
 } else {
-  set title "# Constraints for the timing models, $mode_sdc with its sourced files in place and set_driving_cell removed, written by flow/handoff_sdc.tcl"
+  set title "# Constraints for the timing models, [join $mode_sdc { and }] with their sourced files in place and set_driving_cell removed, written by flow/handoff_sdc.tcl"
 }
 file mkdir [file dirname $output]
 set handle [open $output w]

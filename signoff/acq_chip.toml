@@ -1,4 +1,4 @@
-include = ["signoff/acq_chip.limits.toml", "signoff/acq_chip_common.toml"]
+include = ["signoff/acq_chip.limits.toml", "signoff/acq_chip_common.toml", "signoff/acq_chip_modes.toml"]
 design = "design.json"
 patience = 4
 

@@ -1,16 +1,4 @@
-# Modes, corners, pins, crossings and supplies of acq_chip, for each of its layouts
-
-[[mode]]
-name = "func"
-sdc = ["constraints/acq_chip_func.sdc"]
-
-[[mode]]
-name = "bist"
-sdc = ["constraints/acq_chip_bist.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/acq_chip_shift.sdc"]
+# Corners, pins, crossings and supplies of acq_chip, for each of its layouts
 
 [[macro]]
 name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
@@ -42,20 +30,11 @@ load_ff = 5000
 
 # Scan pins, budgets of the tester
 [[timing.port]]
-name = "scan_in*"
-input_ns = [3.0, 3.0]
-
-[[timing.port]]
 name = "scan_out*"
 modes = ["shift"]
 output_ns = [0.0, 10.0]
 
-# The tester drives the front-end pins in shift mode; the SPI pins keep their budgets
-[[timing.port]]
-name = "fe_*"
-modes = ["shift"]
-input_ns = [2.0, 2.0]
-
+# The SPI pins keep their budgets in shift mode
 [[timing.port]]
 name = "spi_mosi"
 modes = ["shift"]

@@ -1,4 +1,4 @@
-include = ["signoff/acq_chip.limits.toml", "signoff/acq_chip_common.toml"]
+include = ["signoff/acq_chip.limits.toml", "signoff/acq_chip_common.toml", "signoff/acq_chip_modes.toml"]
 name = "acq_chip_spare"
 design = "eco/spare_cells/design.json"
 patience = 4
