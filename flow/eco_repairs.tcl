@@ -308,11 +308,23 @@ set masters_before [dict create]
 foreach inst [$block getInsts] { dict set masters_before [$inst getName] [[$inst getMaster] getName] }
 # Every other net is held, so the repair does not take up the release's nets that are
 # over the fanout limit only with their antenna diodes. The nets from the scan input
-# pads stay free, so that hold delay can go in front of the chain heads.
+# pads to the chain heads, through any buffers, stay free, so that hold delay can go in
+# front of the chain heads.
 set scan_heads {}
 foreach pad [$block getInsts] {
   if {![string match pad_scan_in_* [$pad getName]]} continue
-  lappend scan_heads [[find_iterm $pad p2c] getNet]
+  set nets [list [[find_iterm $pad p2c] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    lappend scan_heads $net
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || ![string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} continue
+      foreach output [[$iterm getInst] getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+      }
+    }
+  }
 }
 puts "eco repairs: [llength $scan_heads] scan input nets free for hold repair"
 set held {}
@@ -328,7 +340,8 @@ puts "eco repairs: repair limited to [expr {[llength [$block getNets]] - [llengt
 set_dont_use [get_lib_cells sg13g2_buf_1]
 repair_design -verbose -slew_margin 10 -cap_margin 10
 unset_dont_use [get_lib_cells sg13g2_buf_1]
-repair_timing -setup -hold -verbose -skip_buffer_removal \
+# Pin swaps and gate clones would move pins of held nets (ODB-0372 in a trial).
+repair_timing -setup -hold -verbose -skip_buffer_removal -skip_pin_swap -skip_gate_cloning \
   -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN)
 foreach net $held { $net setDoNotTouch 0 }
 set repaired {}
