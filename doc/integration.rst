@@ -16,6 +16,19 @@ A figure that will change with the final run says so.
 Releases
 --------
 
+Release 1.3 is release 1.2 with three repairs and REVISION 0x0103. A capture
+started right after another one with ``clk_sample`` held now stores sample 0
+at the second rising edge after CAPTURE_BUSY is set, as the interface
+specification states, where release 1.2 stored it two edges late. At the end
+of every operation the busy bit now clears in the core cycle in which the done
+bits are set, so a start or a STATUS read in that cycle finds the operation
+running, where release 1.2 refused a SEARCH there with ERROR.NO_CAPTURE alone.
+The tester may drive the scan inputs anywhere from 2.0 to 3.0 ns after its
+clock edge (Test modes, Scan), where releases 1.0 to 1.2 needed exactly 3.0
+ns. Software that holds ``clk_sample`` for an exact capture, or starts an
+operation right after another one ends, needs release 1.3; REVISION tells the
+releases apart.
+
 Release 1.2 is release 1.1 with 240 spare cells in twelve clusters and a
 REVISION read from tie cells. It changes no function but REVISION, which reads
 0x0102. The spare cells are there for later fixes: a change that the spares of
@@ -37,6 +50,9 @@ clusters, their cells and places.
      - ``E_max`` of the last search
    * - 1.2
      - 0x0102
+     - ``E_max`` of the last search
+   * - 1.3
+     - 0x0103
      - ``E_max`` of the last search
 
 A metal-only revision of release 1.2 changes REVISION by wiring too: each of

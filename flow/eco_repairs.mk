@@ -121,4 +121,4 @@ repair-repair:
 repair-frozen:
 	python3 flow/eco_frozen.py --patch $(REPAIR_PATCH) --config $(REPAIR_CONFIG) \
 	  --clock-buffer $$(sed -n 's/^eco repairs: clock buffers //p' $(REPAIR_LOGS)/6_0_repairs.log) \
-	  --reason "The ECO adds {registers} flip-flops of the capture start toggle as new clock sinks, clocked from {buffers} leaf buffers of their own on their units' branches so that no leaf goes over the fanout limit of 8, and removes the {removed} gates of the old cones that no register reads once the changed inputs take their new cones."
+	  --reason "The ECO adds {registers} flip-flops as new clock sinks (the capture start toggle with its synchronizers and copies, and the sequencer's clock enables, which no longer share a flip-flop with the busy bits), clocked from {buffers} leaf buffers of their own on their units' branches so that no leaf goes over the fanout limit of 8, and removes the {removed} gates of the old cones that no register reads once the changed inputs take their new cones."

@@ -320,8 +320,8 @@ foreach pad [$block getInsts] {
     lappend scan_heads $net
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal] || ![string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} continue
-      foreach output [[$iterm getInst] getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+      foreach pin [[$iterm getInst] getITerms] {
+        if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} { lappend nets [$pin getNet] }
       }
     }
   }
