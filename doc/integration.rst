@@ -441,10 +441,17 @@ Scan
 
 Scan is full, with 15 chains. Hold ``test_mode`` and ``scan_en`` at 0 in
 operation. For shift, set both to 1 and run all three clocks at 25 MHz (40 ns)
-from their pads. The tester changes ``scan_in`` 3 ns after its clock edge,
-needs ``scan_out`` valid 10 ns before its next edge, and drives ``fe_i`` and
-``fe_q`` 2 ns after its clock (``shift`` SDC). Every reset then comes from ``rst_n``
-directly. Outside test mode the ``scan_out`` pads are held at 0.
+from their pads. The tester may change ``scan_in`` anywhere from 2.0 to 3.0 ns
+after its clock edge and ``fe_i`` and ``fe_q`` from 1.0 to 2.0 ns after it, an
+edge tolerance of 1.0 ns (``shift`` SDC with constraints/acq_chip_scan_window.sdc
+and constraints/acq_chip_shift_window.sdc), and needs ``scan_out`` valid 10 ns
+before its next edge. The earliest change lies below the slow corner's clock
+insertion delay of about 3.1 ns, so hold at each chain head rests on the pad
+and wire delay of its path, and one head, in the combiner's chain, carries a
+hold buffer (run repairs-1). Releases 1.0 to 1.2 need ``scan_in`` exactly 3.0
+ns and the front-end pins exactly 2.0 ns after the tester's edge. Every reset
+then comes from ``rst_n`` directly. Outside test mode the ``scan_out`` pads are
+held at 0.
 
 .. list-table:: Chains of run ``final`` (``scan-shift-sim``)
    :header-rows: 1

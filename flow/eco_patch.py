@@ -414,12 +414,15 @@ def main():
         return min(nets, key=cost)
 
     inverted = {}
+    building = set()
 
     def resolve(net, x, y):
         signature = new.net_signature(net)
         if signature in by_signature:
             return nearest(by_signature[signature], x, y)
-        if signature in copies:
+        # A copy still being built is an ancestor of this net, so taking it would close a
+        # loop: the net's own cone is copied instead
+        if signature in copies and signature not in building:
             return copies[signature]
         # Invert a database net of the opposite value rather than copy its cone
         if signature ^ MASK in by_signature:
@@ -431,8 +434,9 @@ def main():
                 patch_cells.append((f"{options.prefix}_{index}", "sg13g2_inv_1"))
                 connections.append((f"{options.prefix}_{index}", "Y", inverted[source]))
                 connections.append((f"{options.prefix}_{index}", "A", source))
-            copies[signature] = inverted[source]
-            return copies[signature]
+            if signature not in building:
+                copies[signature] = inverted[source]
+            return inverted[source]
         name, pin = new.driver[net]
         cell = new_cells[name]
         lib = liberty[cell["master"]]
@@ -443,17 +447,24 @@ def main():
             raise ValueError(f"register {name} output {pin} does not match the database")
         inputs = [(p, n) for p, n in cell["pins"].items() if lib["pins"][p]["direction"] == "input"]
         if cell["master"].startswith("sg13g2_buf_") and len(inputs) == 1:
-            copies[signature] = resolve(inputs[0][1], x, y)
-            return copies[signature]
+            source = resolve(inputs[0][1], x, y)
+            if signature not in building:
+                copies[signature] = source
+            return source
         index = len(patch_cells)
         copy_name = f"{options.prefix}_{index}"
         copy_net = f"{options.prefix}_net_{index}"
-        copies[signature] = copy_net
+        outermost = signature not in building
+        if outermost:
+            copies[signature] = copy_net
+            building.add(signature)
         new_nets.append(copy_net)
         patch_cells.append((copy_name, cell["master"]))
         connections.append((copy_name, pin, copy_net))
         for input_pin, input_net in inputs:
             connections.append((copy_name, input_pin, resolve(input_net, x, y)))
+        if outermost:
+            building.discard(signature)
         return copy_net
 
     # Copy each changed input's cone down to the nets that the database already has
