@@ -16,18 +16,19 @@ A figure that will change with the final run says so.
 Releases
 --------
 
-Release 1.3 is release 1.2 with three repairs and REVISION 0x0103. A capture
-started right after another one with ``clk_sample`` held now stores sample 0
-at the second rising edge after CAPTURE_BUSY is set, as the interface
-specification states, where release 1.2 stored it two edges late. At the end
-of every operation the busy bit now clears in the core cycle in which the done
-bits are set, so a start or a STATUS read in that cycle finds the operation
-running, where release 1.2 refused a SEARCH there with ERROR.NO_CAPTURE alone.
-The tester may drive the scan inputs anywhere from 2.0 to 3.0 ns after its
-clock edge (Test modes, Scan), where releases 1.0 to 1.2 needed exactly 3.0
-ns. Software that holds ``clk_sample`` for an exact capture, or starts an
-operation right after another one ends, needs release 1.3; REVISION tells the
-releases apart.
+Release 1.2 is the die that these notes describe. Release 1.3, with three
+repairs and REVISION 0x0103, has its RTL, tests and constraints but no layout
+yet. In it a capture started right after another one with ``clk_sample`` held
+stores sample 0 at the second rising edge after CAPTURE_BUSY is set, as the
+interface specification states, where release 1.2 stores it two edges late.
+At the end of every operation the busy bit clears in the core cycle in which
+the done bits are set, so a start or a STATUS read in that cycle finds the
+operation running, where release 1.2 refuses a SEARCH there with
+ERROR.NO_CAPTURE alone and reads STATUS as neither running nor done. Its
+constraints let the tester drive the scan inputs anywhere from 2.0 to 3.0 ns
+after its clock edge. With release 1.2, wait for the done bit or ``irq``
+before the next start, and let ``clk_sample`` run for two rising edges after a
+capture ends before you hold it for the next one.
 
 Release 1.2 is release 1.1 with 240 spare cells in twelve clusters and a
 REVISION read from tie cells. It changes no function but REVISION, which reads
@@ -50,9 +51,6 @@ clusters, their cells and places.
      - ``E_max`` of the last search
    * - 1.2
      - 0x0102
-     - ``E_max`` of the last search
-   * - 1.3
-     - 0x0103
      - ``E_max`` of the last search
 
 A metal-only revision of release 1.2 changes REVISION by wiring too: each of
@@ -441,17 +439,17 @@ Scan
 
 Scan is full, with 15 chains. Hold ``test_mode`` and ``scan_en`` at 0 in
 operation. For shift, set both to 1 and run all three clocks at 25 MHz (40 ns)
-from their pads. The tester may change ``scan_in`` anywhere from 2.0 to 3.0 ns
-after its clock edge and ``fe_i`` and ``fe_q`` from 1.0 to 2.0 ns after it, an
-edge tolerance of 1.0 ns (``shift`` SDC with constraints/acq_chip_scan_window.sdc
-and constraints/acq_chip_shift_window.sdc), and needs ``scan_out`` valid 10 ns
-before its next edge. The earliest change lies below the slow corner's clock
-insertion delay of about 3.1 ns, so hold at each chain head rests on the pad
-and wire delay of its path, and one head, in the combiner's chain, carries a
-hold buffer (run repairs-1). Releases 1.0 to 1.2 need ``scan_in`` exactly 3.0
-ns and the front-end pins exactly 2.0 ns after the tester's edge. Every reset
-then comes from ``rst_n`` directly. Outside test mode the ``scan_out`` pads are
-held at 0.
+from their pads. The tester changes ``scan_in`` exactly 3 ns after its clock
+edge, needs ``scan_out`` valid 10 ns before its next edge, and drives ``fe_i``
+and ``fe_q`` exactly 2 ns after its clock (``shift`` SDC). These edges have no
+tolerance: at the slow corner the clock tree's insertion delay reaches 3.1 ns,
+and hold at each chain head rests on the pad and wire delay of its path.
+Release 1.3's constraints give a window of 2.0 to 3.0 ns for ``scan_in`` and
+1.0 to 2.0 ns for the front-end pins (constraints/acq_chip_scan_window.sdc and
+constraints/acq_chip_shift_window.sdc); an ECO trial on release 1.2's layout
+met it with one hold buffer in front of a combiner chain head (run repairs-1,
+not a release). Every reset then comes from ``rst_n`` directly. Outside test
+mode the ``scan_out`` pads are held at 0.
 
 .. list-table:: Chains of run ``final`` (``scan-shift-sim``)
    :header-rows: 1

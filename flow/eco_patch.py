@@ -12,6 +12,13 @@ WIDTH = 16384
 MASK = (1 << WIDTH) - 1
 
 
+def set_width(width):
+    """Random states per signature; a difference that only rarer states show is missed."""
+    global WIDTH, MASK
+    WIDTH = width
+    MASK = (1 << width) - 1
+
+
 def log(text):
     print(f"eco patch: {text}", flush=True)
 
@@ -335,12 +342,14 @@ def main():
     parser.add_argument("--prefix", required=True, help="name prefix of the new cells and nets")
     parser.add_argument("--out", required=True, help="patch file for the database")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--width", type=int, default=WIDTH, help="random states per signature")
     parser.add_argument("--match-base", action="store_true",
                         help="also pair registers whose names differ only in the type suffix of synthesis")
     parser.add_argument("--ignore", nargs="*", default=[],
                         help="database cells that the new netlist leaves out and the patch must not touch, as glob patterns")
     options = parser.parse_args()
 
+    set_width(options.width)
     random.seed(options.seed)
     liberty = read_liberty(options.liberty)
     log(f"read {len(liberty)} Liberty cells")
@@ -441,8 +450,8 @@ def main():
         cell = new_cells[name]
         lib = liberty[cell["master"]]
         if name in added:
-            copies[signature] = net
-            return net
+            copies[signature] = register_nets[net]
+            return register_nets[net]
         if lib["sequential"]:
             raise ValueError(f"register {name} output {pin} does not match the database")
         inputs = [(p, n) for p, n in cell["pins"].items() if lib["pins"][p]["direction"] == "input"]
@@ -468,6 +477,10 @@ def main():
         return copy_net
 
     # Copy each changed input's cone down to the nets that the database already has
+    # A new register whose output net is named like a database net, as when synthesis
+    # had merged it with another register, drives a net of its own.
+    old_net_names = set(old_ports) | {n for c in old_cells.values() for n in c["pins"].values() if n is not None}
+    register_nets = {}
     flops = []
     for name in added:
         masters = [old_master for (new_master, old_master), count in scan_master.most_common() if new_master == new_cells[name]["master"]]
@@ -476,8 +489,12 @@ def main():
         flops.append((name, masters[0]))
         for pin, net in new_cells[name]["pins"].items():
             if liberty[new_cells[name]["master"]]["pins"][pin]["direction"] == "output":
-                new_nets.append(net)
-                connections.append((name, pin, net))
+                register_nets[net] = net
+                if net in old_net_names:
+                    register_nets[net] = f"{options.prefix}_net_q{len(register_nets)}"
+                    log(f"register {name} drives {register_nets[net]}, since the database has a net {net}")
+                new_nets.append(register_nets[net])
+                connections.append((name, pin, register_nets[net]))
     reconnect = []
     for name, pin, net in changed:
         anchor = old_cells.get(name)

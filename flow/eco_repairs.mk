@@ -59,7 +59,8 @@ repair-eco: spare-eco repair-synth
 repair-stages: repair-patch repair-route repair-tail
 
 # Move REVISION's tie pins on a copy of the database, then derive the functional patch
-# against it, so that the patch leaves the read multiplexers alone
+# against it, so that the patch leaves the read multiplexers alone, and check the patch
+# against the new netlist with other random states before any layout work
 repair-patch:
 	mkdir -p $(REPAIR_RESULTS) $(REPAIR_REPORTS) $(REPAIR_LOGS)
 	TRIAL_START=$(REPAIR_START_ODB) TRIAL_OUTPUT=$(REPAIR_RESULTS)/revision REVISION_VALUE=$(REPAIR_REVISION) \
@@ -69,6 +70,9 @@ repair-patch:
 	  openroad -no_init -exit flow/eco_dump.tcl
 	python3 flow/eco_patch.py --new $(REPAIR_SYNTH)/1_2_yosys.v --dump $(REPAIR_RESULTS)/release.tsv \
 	  --liberty $(EXPONENT_LIBS) --prefix eco_repair --match-base --ignore "spare_*" --out $(REPAIR_PATCH) 2>&1 | tee $(REPAIR_LOGS)/6_0_patch.log; \
+	  test $${PIPESTATUS[0]} -eq 0
+	python3 flow/eco_patch_check.py --new $(REPAIR_SYNTH)/1_2_yosys.v --dump $(REPAIR_RESULTS)/release.tsv \
+	  --patch $(REPAIR_PATCH) --liberty $(EXPONENT_LIBS) --ignore "spare_*" 2>&1 | tee $(REPAIR_LOGS)/6_0_patch_check.log; \
 	  test $${PIPESTATUS[0]} -eq 0
 	python3 flow/eco_register_clocks.py --new $(REPAIR_SYNTH)/1_2_yosys.v --patch $(REPAIR_PATCH) \
 	  --dump $(REPAIR_RESULTS)/release.tsv --out $(REPAIR_RESULTS)/clocks.tsv

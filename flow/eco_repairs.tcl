@@ -120,7 +120,7 @@ while {[gets $patch line] >= 0} {
       if {$kind eq "register"} { lappend registers $inst }
     }
     net {
-      odb::dbNet_create $block [lindex $fields 1]
+      if {[odb::dbNet_create $block [lindex $fields 1]] eq "NULL"} { error "eco repairs: net [lindex $fields 1] exists already" }
     }
     connect {
       lassign $fields kind name pin net_name

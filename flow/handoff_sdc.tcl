@@ -38,9 +38,9 @@ foreach path $mode_sdc {
 
 # Write the copy
 if {$keep_driver} {
-  set title "# Constraints of [file rootname [file tail [lindex $mode_sdc 0]]] as signed off, [join $mode_sdc { and }] with their sourced files in place, written by flow/handoff_sdc.tcl"
+  set title "# Constraints of [file rootname [file tail [lindex $mode_sdc 0]]] as signed off, [join $mode_sdc { and }] with [expr {[llength $mode_sdc] == 1 ? "its" : "their"}] sourced files in place, written by flow/handoff_sdc.tcl"
 } else {
-  set title "# Constraints for the timing models, [join $mode_sdc { and }] with their sourced files in place and set_driving_cell removed, written by flow/handoff_sdc.tcl"
+  set title "# Constraints for the timing models, [join $mode_sdc { and }] with [expr {[llength $mode_sdc] == 1 ? "its" : "their"}] sourced files in place and set_driving_cell removed, written by flow/handoff_sdc.tcl"
 }
 file mkdir [file dirname $output]
 set handle [open $output w]

@@ -31,7 +31,14 @@ runs/closure-7_layout.png.
 
 ## Status
 
-Release 1.2 is the current design: release 1.1 with twelve clusters of spare
+Release 1.3, in progress, repairs two faults of release 1.2's RTL and gives the
+scan tester a window (section Release 1.3 below). Its RTL, tests, constraints
+and documents are in place and its RTL passes the bench, coverage, mutants and
+the unit benches, but it has no layout yet: the netlist patch for its ECO on
+release 1.2's database fails the project's own patch check, and `make signoff`,
+which now builds release 1.3, stops there (pending row `repair-eco-patch`).
+
+Release 1.2 is the released design: release 1.1 with twelve clusters of spare
 cells and a REVISION (0x0D) that tie cells set, so that later fixes and
 revision numbers need only new metal layers. It was made as an ECO on release
 1.1's final routed database. No release is signed off yet. On all three,
@@ -58,11 +65,12 @@ that the requirements allow for 125 C and 15 years.
 
 The RTL of release 1.0 is frozen at commit 9d4b003 (`git log -1 -- rtl`), and
 its flow and database stay as they are: `make signoff-1.0` rebuilds them and
-signs them off as before, and `make signoff-1.1` does the same for release
-1.1. Neither ECO changes a file in rtl/, tb/, model/ or tests/cases/. Their
-RTL, bench and document changes are the patch sets in eco/search_exponent/
-(release 1.1) and eco/spare_cells/ (release 1.2, applied on top of release
-1.1's), which make applies to copies in the build folder. The outline is that
+signs them off as before, and `make signoff-1.1` and `make signoff-1.2` do the
+same for releases 1.1 and 1.2. No ECO changes a file in rtl/, tb/, model/ or
+tests/cases/. Their RTL, bench and document changes are the patch sets in
+eco/search_exponent/ (release 1.1), eco/spare_cells/ (release 1.2) and
+eco/repairs/ (release 1.3), each applied on top of the ones before, which make
+applies to copies in the build folder. The outline is that
 of release 1.0: a core of 2271.84 x 2271.78 um (5,161,121 um2) in a die of
 3150 x 3150 um (9,922,500 um2), set from 52% utilization of the area that the
 SRAMs and their 30 um halos leave (doc/plan.rst, Core size).
@@ -71,8 +79,71 @@ CI runs `make test`: for release 1.0 the bench, coverage and mutants under
 `acq_chip` and the flow through global placement with its checks and early
 sign-off; for release 1.1 the patched model's self-test and the patched bench,
 coverage and mutants under `acq_chip_eco`; for release 1.2 the patched bench,
-coverage and mutants under `acq_chip_spare`. No layout of release 1.1 or 1.2 is
-built in CI.
+coverage and mutants under `acq_chip_spare`; for release 1.3 the unit benches
+on the patched RTL (`make repair-unit`) and the patched bench, coverage and
+mutants under `acq_chip_repairs`. No layout of a later release is built in CI.
+
+## Release 1.3 (in progress)
+
+Release 1.3 is release 1.2 with three repairs, REVISION 0x0103, and no other
+change of function. It has no layout yet, and nothing of it is signed off.
+
+- A capture started right after another one, with `clk_sample` held from
+  before the COMMAND frame's 32nd data bit until CAPTURE_BUSY reads 1, stored
+  sample 0 from the fourth rising edge instead of the second, because the
+  request waited for the acknowledge of the last capture to fall in a domain
+  whose clock was held. A start toggle now crosses beside the request, and the
+  packer restarts on it (doc/plan.rst, Clocks, resets and modes).
+- In the core cycle after an operation's end the state was idle but the done
+  bits not yet set, so a SEARCH there was refused with ERROR.NO_CAPTURE alone
+  and STATUS read neither running nor done. Each busy bit now stays set until
+  its done bits are set, and ERROR.BUSY counts that cycle. SEARCH_CYCLES,
+  which counts the cycles in which SEARCH_BUSY was 1, is one larger for it.
+- The scan inputs' minimum input delay equalled the maximum (3.0 ns), so hold
+  at the chain heads rested on a tester edge with no tolerance.
+  constraints/acq_chip_scan_window.sdc and acq_chip_shift_window.sdc give the
+  tester 1.0 ns (scan inputs 2.0 to 3.0 ns, front-end pins in shift 1.0 to 2.0
+  ns), read after each mode's own constraints in `acq_chip_repairs`; the
+  budgets of releases 1.0 to 1.2 stay in signoff/acq_chip_modes.toml.
+
+Tests (record runs/repairs-tests.rst): three new bench runs,
+`test=capture_restart`, `test=search_at_end` and `test=abort_restart`, fail on
+release 1.2's RTL and pass on release 1.3's; `make repair-bench` passes
+(bench 12 runs, coverage, mutants 28 of 30 and 17 of 20), and `make
+repair-unit` passes the front-end and control unit benches on the patched RTL.
+The unit benches found two faults of the first patch (a stale word after a
+held abort, SEARCH_CYCLES one short), and `test=abort_restart` a third (the
+start toggle flipped on CAPTURE_RESET); all three were fixed before layout.
+Mutant 17 (`~active` stuck at 0 in the capture request) survives the
+top-level bench, since the pins never show it, and the capture unit bench
+catches it.
+
+Layout (record runs/repairs-1.rst): run repairs-1 built the ECO on release
+1.2's database, rebuilt from a clean clone of commit 793cc75, and routed it
+clean (setup +0.053 ns, hold +0.028 ns in the ECO's own extraction,
+utilization 53.99% of the 54.0% ceiling). Sign-off's equiv then found its
+netlist patch wrong (67 registers, three combinational loops), so it is no
+release. The patch writer's two faults are fixed, and flow/eco_patch_check.py,
+which passes release 1.1's patch, now checks each patch before layout; it
+still fails release 1.3's on four sequencer register inputs, whose functions
+differ only in about one random state in 2^15 and whose registers release
+1.2's synthesis had merged. That is the open item (signoff/pending,
+`repair-eco-patch`).
+
+Weaknesses of release 1.3's work, which stay listed:
+
+- The patch writer pairs registers by name and judges functions by random
+  states; a change seen only in rare states (an accepted COMMAND write) or a
+  register that synthesis merged differently escapes it. Only the patch
+  check, with other states, and sign-off's equiv catch that.
+- `test=search_at_end` tries the critical cycle at three phases, which
+  zero-delay simulation does not tell apart, and stops at the first search
+  that starts; `test=abort_restart` checks two hold points.
+- A capture's end needs one rising edge of `clk_sample` past its last sample;
+  the interface specification now says so.
+- The ECO leaves 0.01 points of the utilization band (run repairs-1).
+- The repair, route and tail steps of flow/eco_repairs.tcl repeat those of
+  the release 1.1 and 1.2 scripts, which stay as they built their databases.
 
 ## Release 1.2
 
