@@ -197,6 +197,35 @@ class Netlist:
             self.seeds[key] = random.getrandbits(WIDTH)
         return self.seeds[key]
 
+    def support(self, net):
+        """The leaves (registers, macros, pads, ports) that a net depends on."""
+        if not hasattr(self, "supports"):
+            self.supports = {}
+        stack = [net]
+        while stack:
+            top = stack[-1]
+            if top in self.supports:
+                stack.pop()
+                continue
+            if top in ("const0", "const1"):
+                self.supports[top] = frozenset()
+            elif top not in self.driver:
+                self.supports[top] = frozenset([("input", top)])
+            else:
+                name, pin = self.driver[top]
+                cell = self.cells[name]
+                if self.is_leaf_driver(name):
+                    self.supports[top] = frozenset([(self.alias.get(name, name), pin)])
+                else:
+                    inputs = [n for p, n in cell["pins"].items() if p != pin and n is not None]
+                    missing = [n for n in inputs if n not in self.supports]
+                    if missing:
+                        stack.extend(missing)
+                        continue
+                    self.supports[top] = frozenset().union(*(self.supports[n] for n in inputs))
+            stack.pop()
+        return self.supports[net]
+
     def leaf_value(self, name, pin, override):
         if (name, pin) in override:
             return override[(name, pin)]
@@ -343,6 +372,8 @@ def main():
     parser.add_argument("--out", required=True, help="patch file for the database")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--width", type=int, default=WIDTH, help="random states per signature")
+    parser.add_argument("--match-support", action="store_true",
+                        help="take a database net for a new one only if both depend on the same leaves")
     parser.add_argument("--match-base", action="store_true",
                         help="also pair registers whose names differ only in the type suffix of synthesis")
     parser.add_argument("--ignore", nargs="*", default=[],
@@ -393,7 +424,8 @@ def main():
                 changed.append((name, pin, net))
                 continue
             old_net = old_cells[new.alias[name]]["pins"].get(pin)
-            if old_net is None or old.net_signature(old_net) != new.net_signature(net):
+            if old_net is None or old.net_signature(old_net) != new.net_signature(net) or \
+                    (options.match_support and old.support(old_net) != new.support(net)):
                 changed.append((new.alias[name], pin, net))
     log(f"{len(changed)} register inputs changed: " + " ".join(f"{n}/{p}" for n, p, _ in changed))
 
@@ -425,17 +457,24 @@ def main():
     inverted = {}
     building = set()
 
+    # A function that differs only in rare states can share a signature with another,
+    # but not its leaves as well
+    def alike(nets, net):
+        if not options.match_support:
+            return nets
+        return [n for n in nets if old.support(n) == new.support(net)]
+
     def resolve(net, x, y):
         signature = new.net_signature(net)
-        if signature in by_signature:
-            return nearest(by_signature[signature], x, y)
+        if alike(by_signature.get(signature, []), net):
+            return nearest(alike(by_signature[signature], net), x, y)
         # A copy still being built is an ancestor of this net, so taking it would close a
         # loop: the net's own cone is copied instead
         if signature in copies and signature not in building:
             return copies[signature]
         # Invert a database net of the opposite value rather than copy its cone
-        if signature ^ MASK in by_signature:
-            source = nearest(by_signature[signature ^ MASK], x, y)
+        if alike(by_signature.get(signature ^ MASK, []), net):
+            source = nearest(alike(by_signature[signature ^ MASK], net), x, y)
             if source not in inverted:
                 index = len(patch_cells)
                 inverted[source] = f"{options.prefix}_net_{index}"

@@ -69,10 +69,10 @@ repair-patch:
 	DUMP_ODB=$(REPAIR_RESULTS)/revision/revision_patched.odb DUMP_FILE=$(REPAIR_RESULTS)/release.tsv \
 	  openroad -no_init -exit flow/eco_dump.tcl
 	python3 flow/eco_patch.py --new $(REPAIR_SYNTH)/1_2_yosys.v --dump $(REPAIR_RESULTS)/release.tsv \
-	  --liberty $(EXPONENT_LIBS) --prefix eco_repair --match-base --ignore "spare_*" --out $(REPAIR_PATCH) 2>&1 | tee $(REPAIR_LOGS)/6_0_patch.log; \
+	  --liberty $(EXPONENT_LIBS) --prefix eco_repair --match-base --match-support --width 1048576 --ignore "spare_*" --out $(REPAIR_PATCH) 2>&1 | tee $(REPAIR_LOGS)/6_0_patch.log; \
 	  test $${PIPESTATUS[0]} -eq 0
 	python3 flow/eco_patch_check.py --new $(REPAIR_SYNTH)/1_2_yosys.v --dump $(REPAIR_RESULTS)/release.tsv \
-	  --patch $(REPAIR_PATCH) --liberty $(EXPONENT_LIBS) --ignore "spare_*" 2>&1 | tee $(REPAIR_LOGS)/6_0_patch_check.log; \
+	  --patch $(REPAIR_PATCH) --liberty $(EXPONENT_LIBS) --ignore "spare_*" --width 1048576 2>&1 | tee $(REPAIR_LOGS)/6_0_patch_check.log; \
 	  test $${PIPESTATUS[0]} -eq 0
 	python3 flow/eco_register_clocks.py --new $(REPAIR_SYNTH)/1_2_yosys.v --patch $(REPAIR_PATCH) \
 	  --dump $(REPAIR_RESULTS)/release.tsv --out $(REPAIR_RESULTS)/clocks.tsv
