@@ -16,19 +16,25 @@ A figure that will change with the final run says so.
 Releases
 --------
 
-Release 1.2 is the die that these notes describe. Release 1.3, with three
-repairs and REVISION 0x0103, has its RTL, tests and constraints but no layout
-yet. In it a capture started right after another one with ``clk_sample`` held
-stores sample 0 at the second rising edge after CAPTURE_BUSY is set, as the
-interface specification states, where release 1.2 stores it two edges late.
-At the end of every operation the busy bit clears in the core cycle in which
-the done bits are set, so a start or a STATUS read in that cycle finds the
-operation running, where release 1.2 refuses a SEARCH there with
-ERROR.NO_CAPTURE alone and reads STATUS as neither running nor done. Its
-constraints let the tester drive the scan inputs anywhere from 2.0 to 3.0 ns
-after its clock edge. With release 1.2, wait for the done bit or ``irq``
-before the next start, and let ``clk_sample`` run for two rising edges after a
-capture ends before you hold it for the next one.
+Release 1.3 is release 1.2 with three repairs and REVISION 0x0103. A capture
+started right after another one with ``clk_sample`` held stores sample 0 at
+the second rising edge after CAPTURE_BUSY is set, as the interface
+specification states, where release 1.2 stores it two edges late. At the end
+of every operation the busy bit clears in the core cycle in which the done
+bits are set, so a start or a STATUS read in that cycle finds the operation
+running, where release 1.2 refuses a SEARCH there with ERROR.NO_CAPTURE alone
+and reads STATUS as neither running nor done. The tester may drive the scan
+inputs anywhere from 2.0 to 3.0 ns after its clock edge (Test modes, Scan).
+With release 1.2, wait for the done bit or ``irq`` before the next start, and
+let ``clk_sample`` run for two rising edges after a capture ends before you
+hold it for the next one; REVISION tells the releases apart.
+
+Release 1.3 was made as an ECO on release 1.2's final routed database, with
+every pin, pad, macro, clock-tree cell and other placed cell where it was. It
+adds 10 flip-flops (in the chains of their own clocks), 156 gates of the
+changed cones, three clock leaf buffers and 12 repair buffers, one of them
+hold delay at a scan chain head, and removes the 136 gates of the old cones
+(run repairs-2). Its utilization is 53.99%.
 
 Release 1.2 is release 1.1 with 240 spare cells in twelve clusters and a
 REVISION read from tie cells. It changes no function but REVISION, which reads
@@ -51,6 +57,9 @@ clusters, their cells and places.
      - ``E_max`` of the last search
    * - 1.2
      - 0x0102
+     - ``E_max`` of the last search
+   * - 1.3
+     - 0x0103
      - ``E_max`` of the last search
 
 A metal-only revision of release 1.2 changes REVISION by wiring too: each of
@@ -439,19 +448,19 @@ Scan
 
 Scan is full, with 15 chains. Hold ``test_mode`` and ``scan_en`` at 0 in
 operation. For shift, set both to 1 and run all three clocks at 25 MHz (40 ns)
-from their pads. The tester changes ``scan_in`` exactly 3 ns after its clock
-edge, needs ``scan_out`` valid 10 ns before its next edge, and drives ``fe_i``
-and ``fe_q`` exactly 2 ns after its clock (``shift`` SDC). These edges have no
-tolerance: at the slow corner the clock tree's insertion delay reaches 3.1 ns,
-and hold at each chain head rests on the pad and wire delay of its path.
-Release 1.3's constraints give a window of 2.0 to 3.0 ns for ``scan_in`` and
-1.0 to 2.0 ns for the front-end pins (constraints/acq_chip_scan_window.sdc and
-constraints/acq_chip_shift_window.sdc); an ECO trial on release 1.2's layout
-met it with one hold buffer in front of a combiner chain head (run repairs-1,
-not a release). Every reset then comes from ``rst_n`` directly. Outside test
-mode the ``scan_out`` pads are held at 0.
+from their pads. The tester may change ``scan_in`` anywhere from 2.0 to 3.0 ns
+after its clock edge and ``fe_i`` and ``fe_q`` from 1.0 to 2.0 ns after it, an
+edge tolerance of 1.0 ns (``shift`` SDC with constraints/acq_chip_scan_window.sdc
+and constraints/acq_chip_shift_window.sdc), and needs ``scan_out`` valid 10 ns
+before its next edge. The earliest change lies below the slow corner's clock
+insertion delay of about 3.1 ns, so hold at each chain head rests on the pad
+and wire delay of its path, and the head of one combiner chain carries a hold
+buffer (run repairs-2). Releases 1.0 to 1.2 need ``scan_in`` exactly 3.0 ns and
+the front-end pins exactly 2.0 ns after the tester's edge. Every reset then
+comes from ``rst_n`` directly. Outside test mode the ``scan_out`` pads are
+held at 0.
 
-.. list-table:: Chains of run ``final`` (``scan-shift-sim``)
+.. list-table:: Chains of run ``repairs-2`` (``scan-shift-sim``)
    :header-rows: 1
 
    * - Chains
@@ -461,17 +470,17 @@ mode the ``scan_out`` pads are held at 0.
    * - 0 to 12
      - ``clk_core``
      - ``scan_in[0]`` to ``scan_in[12]``, ``scan_out[0]`` to ``scan_out[12]``, north, south and east
-     - 370 each, 365 for chain 12
+     - 370 each, 373, 376 and 374 for chains 6 to 8, 365 for chain 12
    * - 13
      - ``clk_sample``
      - ``scan_in[13]``, ``scan_out[13]``, west
-     - 137
+     - 140
    * - 14
      - ``spi_sclk``
      - ``scan_in[14]``, ``scan_out[14]``, east
      - 96
 
-A full load takes 370 shift cycles, 14.8 us at 25 MHz.
+A full load takes 376 shift cycles, 15.0 us at 25 MHz.
 
 Memory BIST
 ~~~~~~~~~~~

@@ -1,12 +1,11 @@
 # Hand-off views
 
-# Release 1.2: the spare cell ECO's database, its sign-off run and its mode constraints
-# A release whose modes read more constraint files lists them here in order.
-HANDOFF_RESULTS ?= $(or $(SPARE_RESULTS),build/flow/results/ihp-sg13g2/acq_chip/spare_cells_eco)
-HANDOFF_SIGNOFF ?= build/signoff/acq_chip_spare
-HANDOFF_SDC_func = constraints/acq_chip_func.sdc
-HANDOFF_SDC_bist = constraints/acq_chip_bist.sdc
-HANDOFF_SDC_shift = constraints/acq_chip_shift.sdc
+# Release 1.3: the repair ECO's database, its sign-off run and its mode constraints
+HANDOFF_RESULTS ?= $(or $(REPAIR_RESULTS),build/flow/results/ihp-sg13g2/acq_chip/repairs_eco)
+HANDOFF_SIGNOFF ?= build/signoff/acq_chip_repairs
+HANDOFF_SDC_func = constraints/acq_chip_func.sdc constraints/acq_chip_scan_window.sdc
+HANDOFF_SDC_bist = constraints/acq_chip_bist.sdc constraints/acq_chip_scan_window.sdc
+HANDOFF_SDC_shift = constraints/acq_chip_shift.sdc constraints/acq_chip_scan_window.sdc constraints/acq_chip_shift_window.sdc
 HANDOFF_DIR ?= build/handoff
 HANDOFF_RUN ?= $(or $(FLOW_VARIANT),final)
 HANDOFF_THREADS ?= 3

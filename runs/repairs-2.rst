@@ -1,0 +1,59 @@
+repairs-2: the repair ECO of release 1.3
+========================================
+
+This run built release 1.3 on release 1.2's final database, the same rebuilt
+database as run repairs-1 (a clean clone of commit 793cc75, ``make spare-eco
+FLOW_THREADS=8``, 2026-12-24 01:40 to 04:24 UTC). ``make repair-stages
+FLOW_THREADS=8`` ran from commit 643d111 (05:36 to 06:11 UTC); sign-off of
+``acq_chip_repairs`` (``-j 6 --record``) and the project checks followed.
+
+Patch
+-----
+
+The patch writer of commit 643d111 takes a database net for a new one only
+when both have the same signature and depend on the same leaves
+(``--match-support``), and derives release 1.3's patch over 1,048,576 random
+states (``--width``). The patch check, with another seed, passed before any
+layout work::
+
+    eco patch: 240 database cells left out (spare_*)
+    eco patch: register u_core.u_sequencer.buf_user$_DFF_PN0_ drives eco_repair_net_q9, since the database has a net u_core.buf_user
+    eco patch: 10 registers, 156 gates and 166 nets added, 57 inputs reconnected, 136 cells removed (0 of them antenna diodes)
+    eco patch: no combinational loop in the patched database
+    eco patch: PASS, 10141 register inputs of 84863 cells agree over 1048576 random states
+
+The same patch passed the check at 16,384 and 262,144 states as well. Against
+run repairs-1's patch (101 gates added, 87 removed), this one re-derives the
+sequencer's next-state cone: release 1.2's synthesis had merged the busy bits
+with the clock enables and a state bit, and an accepted COMMAND write, the one
+case in which release 1.3's cone differs, comes up in about one random state
+in 2^15.
+
+ECO
+---
+
+::
+
+    eco repairs: REVISION set to 0x0103, 1 tie pins moved
+    eco repairs: 166 cells added, 10 of them registers, 57 inputs reconnected
+    eco repairs: 136 cells removed, 136 nets left empty and removed
+    eco repairs: 3 registers on core_clk_core stitched between u_core.u_sequencer.search_cycles\[18\]$_DFFE_PN0P_ and u_core.u_sequencer.state\[0\]$_DFF_PN0_
+    eco repairs: 3 registers on core_clk_sample stitched between u_core.u_capture.held_word\[55\]$_DFFE_PP_ and u_core.u_capture.packed_samples\[51\]$_DFF_P_
+    eco repairs: 4 registers on u_core.capture_clk stitched between u_core.u_capture.u_word_sync.q$_DFF_PN0_ and u_core.u_capture.word_toggle_seen$_DFF_PN0_
+    repairs_placed slow slow: WNS 0.053 ns, TNS 0.0 ns, hold WNS -0.040 ns
+    eco repairs: repair limited to 431 nets, 55388 held
+    [INFO RSZ-0038] Inserted 11 buffers in 7 nets.
+    [INFO RSZ-0032] Inserted 1 hold buffers.
+    eco repairs: repair added 12 cells and resized 0:
+    eco repairs: 134 routed nets unwired, 315 nets to route
+    open clock nets after route 0: 11
+    open clock nets after route 1: 0
+    repairs_after slow slow: WNS 0.053 ns, TNS 0.0 ns, hold WNS 0.028 ns
+    eco slack: slow setup 0.053 ns, hold 0.061 ns
+    eco slack: fast setup 1.917 ns, hold 0.033 ns
+    eco slack: no negative slack, no last repair
+
+As in run repairs-1, the scan input window left one chain head short of hold
+(``gen_twiddle[1].gen_slot[0].out_re_q[1]``, -0.040 ns in the ECO's timing),
+and one hold buffer took it to +0.72 ns; the other heads keep +0.06 ns and more
+on the pad and wire delay of their paths.
