@@ -623,6 +623,16 @@ register. Use the netlist with SPEF wherever these two paths matter.
 Open items
 ----------
 
+Release 1.3 was built in run ``repairs-2`` (record runs/repairs-2.rst) on
+release 1.2's database rebuilt from a clean clone, not in a clean release run.
+Its sign-off of level ``acq_chip_repairs`` failed on the ``top_layer`` tool
+row alone (29 checks pass, ``equiv``, ``drc`` and ``lvs`` among them), every
+project check passes, and its setup slack (+0.053 ns), IR drop (0.289%) and
+supply current (25.5% at worst) are release 1.2's. Its hold slack at the slow
+corner is now +0.061 ns, set by a scan chain head under the tester window. The
+tables of this document were written for earlier releases; the pad list and
+the pads are unchanged.
+
 Release 1.2 was rebuilt from a clean checkout of commit 4de0b06 in run
 ``spare-4`` (record runs/spare-4.rst): releases 1.0 and 1.1, then the spare
 cell ECO, with a DEF and netlist byte for byte those of the development run

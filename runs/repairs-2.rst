@@ -57,3 +57,82 @@ As in run repairs-1, the scan input window left one chain head short of hold
 (``gen_twiddle[1].gen_slot[0].out_re_q[1]``, -0.040 ns in the ECO's timing),
 and one hold buffer took it to +0.72 ns; the other heads keep +0.06 ns and more
 on the pad and wire delay of their paths.
+
+Sign-off
+--------
+
+``signoff run signoff/acq_chip_repairs.toml -j 6 --record``, 06:12 to 06:58 UTC::
+
+   SIGNOFF FAIL acq_chip_repairs (not signed off): 29 passed; failed: routing; not applicable: rebuilt, levels, faults, record
+   FAIL  routing      5 of 6 items passed, 1053 s
+           fail top_layer: 44 nets above Metal5: clk_core on TopMetal2 at 105.000 1952.000 um, ...
+
+``routing`` fails on the ``top_layer`` tool row alone, with the same 44
+bond-pad ports as releases 1.0 to 1.2. Its pending row for
+``acq_chip_repairs`` was added to signoff/pending while the run went on,
+after the run had read the list, so the run counted the row as failed. A
+``--only routing`` run with the row in place was started afterwards in its
+own output folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Figures
+   * - ``slack``
+     - 60 of 60 items. Setup +0.0530 ns (slow, ``func`` and ``bist``), hold
+       +0.0611 / +0.1280 / +0.0328 ns (slow, typical, fast), recovery +0.439
+       ns, removal +0.886 ns (slow) and +0.228 ns (fast), shift setup +0.373 ns
+   * - ``frozen``
+     - 7 of 7 items; cells added 181, removed 136, moved 0, resized 0, nets
+       rerouted 572, eco_cells_changed 317 (reported, no bar)
+   * - ``equiv``, ``structure``, ``crossings``
+     - 6 of 6, 6 of 6, 19 of 19
+   * - ``drc``, ``lvs``
+     - 0 violations (2,623 s), 25 of 25
+   * - ``gatesim``, ``bench``, ``mutants``
+     - 24 of 24, 17 of 17, 28 of 30 and 17 of 20
+   * - ``ir``, ``power``, ``size``
+     - 0.289% (3.13 mV), 24.31 mW, 40,466 logic cells
+
+Project checks
+--------------
+
+Each check ran on its own with ``make -f signoff/scripts.mk CHECK=...
+CHECK_RESULTS=.../repairs_eco SIGNOFF_RUN=build/signoff/acq_chip_repairs
+SPARE_FLOPS=24 REVISION_VALUE=0x0103``, not through ``make signoff``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - check-utilization
+     - PASS, 53.99% on a square core (ceiling 54.0%)
+   * - check-top-layer
+     - PASS, no signal wire or via above Metal5, 44 ports on their bond pads
+   * - check-trunk
+     - PASS, all 828 segments of 28 trunk nets at twice the minimum width
+   * - check-spares, check-revision
+     - PASS, 12 clusters of 240 cells; REVISION 0x0103 from the ties
+   * - check-clock
+     - PASS, insertion 3.107 ns and skew 0.453 ns over 4857 sinks
+   * - check-idle-power
+     - PASS, 9.2% of the combine pass
+   * - power-windows
+     - PASS, 17 windows; worst drop 0.402% (VDD, pass B), worst supply
+       element 25.5%, combine pass 23.0%
+   * - check-em
+     - PASS, worst Metal1 element 22.8% of the limit (sign-off's workload)
+   * - scan-shift-sim
+     - PASS, 15 chains; chains 6 to 8 are 373, 376 and 374 cycles, chain 13 140
+   * - reset-xcheck, bist-netlist
+     - PASS; BIST 117,976 cycles from the command to ``irq``
+
+Hold at the scan chain heads, from an own timing run per corner of the
+``shift`` mode with the window constraints and sign-off's SPEF: worst head
++0.06 ns (slow, ``u_peaks.gen_view[0].value[23]``), +0.67 ns (typical),
++0.98 ns (fast).
+
+Not run: a clean release run of release 1.3 (``make signoff`` from an empty
+build folder), the ``--release`` run, and ``make pad-list``.

@@ -102,6 +102,58 @@ acq_chip_eco,setup_slack_ns,0.052877
 acq_chip_eco,synth_cells,84490
 acq_chip_eco,timed_endpoints,42248
 acq_chip_eco,wire_length_um,4.14988e+06
+acq_chip_repairs,bench_bist_bank0_end_ns,1.53048e+06
+acq_chip_repairs,bench_bist_bank0_start_ns,1.43449e+06
+acq_chip_repairs,bench_bist_bank1_end_ns,1.62723e+06
+acq_chip_repairs,bench_bist_bank1_start_ns,1.53124e+06
+acq_chip_repairs,bench_bist_bank2_end_ns,1.72398e+06
+acq_chip_repairs,bench_bist_bank2_start_ns,1.62799e+06
+acq_chip_repairs,bench_bist_bank3_end_ns,1.82073e+06
+acq_chip_repairs,bench_bist_bank3_start_ns,1.72474e+06
+acq_chip_repairs,bench_bist_bank4_end_ns,1.91748e+06
+acq_chip_repairs,bench_bist_bank4_start_ns,1.82149e+06
+acq_chip_repairs,bench_bist_bank5_end_ns,2.01423e+06
+acq_chip_repairs,bench_bist_bank5_start_ns,1.91824e+06
+acq_chip_repairs,bench_bist_bank6_end_ns,2.11098e+06
+acq_chip_repairs,bench_bist_bank6_start_ns,2.01499e+06
+acq_chip_repairs,bench_bist_bank7_end_ns,2.20773e+06
+acq_chip_repairs,bench_bist_bank7_start_ns,2.11174e+06
+acq_chip_repairs,bench_bist_buf0_end_ns,1.19162e+06
+acq_chip_repairs,bench_bist_buf0_start_ns,1.09563e+06
+acq_chip_repairs,bench_bist_buf1_end_ns,1.28837e+06
+acq_chip_repairs,bench_bist_buf1_start_ns,1.19238e+06
+acq_chip_repairs,bench_bist_code_end_ns,1.43373e+06
+acq_chip_repairs,bench_bist_code_start_ns,1.38604e+06
+acq_chip_repairs,bench_bist_work0_end_ns,1.33682e+06
+acq_chip_repairs,bench_bist_work0_start_ns,1.28913e+06
+acq_chip_repairs,bench_bist_work1_end_ns,1.38528e+06
+acq_chip_repairs,bench_bist_work1_start_ns,1.33758e+06
+acq_chip_repairs,bench_combine_end_ns,2.12771e+07
+acq_chip_repairs,bench_combine_start_ns,1.97365e+07
+acq_chip_repairs,bench_doppler_outputs,8
+acq_chip_repairs,bench_idle_end_ns,2.13465e+07
+acq_chip_repairs,bench_idle_start_ns,2.13265e+07
+acq_chip_repairs,bench_pass_b_end_ns,1.64715e+07
+acq_chip_repairs,bench_pass_b_start_ns,1.63866e+07
+acq_chip_repairs,bench_pass_d_end_ns,1.65883e+07
+acq_chip_repairs,bench_pass_d_start_ns,1.64936e+07
+acq_chip_repairs,bench_period_cycles,23736
+acq_chip_repairs,bench_search_cycles,556073
+acq_chip_repairs,cell_area_um2,854379
+acq_chip_repairs,core_area_um2,5.16112e+06
+acq_chip_repairs,die_area_um2,9.9225e+06
+acq_chip_repairs,eco_cells_changed,317
+acq_chip_repairs,excepted_endpoints,4245
+acq_chip_repairs,exceptions,21
+acq_chip_repairs,hold_slack_ns,0.032806
+acq_chip_repairs,max_delays_ns,49.433
+acq_chip_repairs,period_ns,9.433
+acq_chip_repairs,power_mw,24.307
+acq_chip_repairs,search_cycles_over_target,-23927
+acq_chip_repairs,setup_slack_ns,0.052966
+acq_chip_repairs,synth_cells,84830
+acq_chip_repairs,timed_endpoints,42338
+acq_chip_repairs,wire_length_um,4.16859e+06
 acq_chip_spare,bench_bist_bank0_end_ns,1.53048e+06
 acq_chip_spare,bench_bist_bank0_start_ns,1.43449e+06
 acq_chip_spare,bench_bist_bank1_end_ns,1.62723e+06
