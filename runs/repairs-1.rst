@@ -143,7 +143,8 @@ in the register file's STATUS read instead gave a patch of 430 gates added
 and 521 removed (the read multiplexer's cones), beyond the ECO's goal of 300,
 and also failed the check on two read-data bits; it was not kept.
 
-Still open: release 1.3's layout. The next step is a patch whose register
-pairing follows the merged registers' parts, or an ECO of the sequencer's
-next-state cone by hand, checked by flow/eco_patch_check.py before layout.
+The writer then learned to take a database net only when it depends on the
+same leaves as the new one, and to work over 1,048,576 states for release 1.3.
+Its patch passed the check at every width, and run repairs-2 (record
+runs/repairs-2.rst) built release 1.3 with it.
 
