@@ -171,22 +171,22 @@ database disagree.
    12,west,105.0,2104.0,pad_clk_sample,sg13g2_IOPadIn,clk_sample,in,,I/O,sample clock 2.048 MHz from the front end,no,
    13,west,105.0,2256.0,pad_fe_i_0,sg13g2_IOPadIn,fe_i[0],in,,I/O,front-end I magnitude,no,
    14,west,105.0,2408.0,pad_fe_i_1,sg13g2_IOPadIn,fe_i[1],in,,I/O,front-end I sign,no,
-   15,west,105.0,2560.0,pad_vdd_1,sg13g2_IOPadVdd,VDD,supply,,core,core supply 1.2 V,yes,0.56
+   15,west,105.0,2560.0,pad_vdd_1,sg13g2_IOPadVdd,VDD,supply,,core,core supply 1.2 V,yes,0.57
    16,west,105.0,2712.0,pad_iovdd_0,sg13g2_IOPadIOVdd,IOVDD,supply,,I/O,I/O supply 3.3 V,yes,
    17,north,432.0,3045.0,pad_scan_in_2,sg13g2_IOPadIn,scan_in[2],in,,I/O,scan chain 2 input on clk_core,no,
    18,north,584.0,3045.0,pad_scan_out_2,sg13g2_IOPadOut4mA,scan_out[2],out,4,I/O,scan chain 2 output on clk_core,no,
-   19,north,736.0,3045.0,pad_vdd_2,sg13g2_IOPadVdd,VDD,supply,,core,core supply 1.2 V,yes,3.36
+   19,north,736.0,3045.0,pad_vdd_2,sg13g2_IOPadVdd,VDD,supply,,core,core supply 1.2 V,yes,3.37
    20,north,888.0,3045.0,pad_scan_in_3,sg13g2_IOPadIn,scan_in[3],in,,I/O,scan chain 3 input on clk_core,no,
    21,north,1040.0,3045.0,pad_iovss_1,sg13g2_IOPadIOVss,IOVSS,ground,,I/O,I/O ground,yes,
    22,north,1192.0,3045.0,pad_scan_out_3,sg13g2_IOPadOut4mA,scan_out[3],out,4,I/O,scan chain 3 output on clk_core,no,
    23,north,1344.0,3045.0,pad_scan_in_4,sg13g2_IOPadIn,scan_in[4],in,,I/O,scan chain 4 input on clk_core,no,
-   24,north,1496.0,3045.0,pad_vss_1,sg13g2_IOPadVss,VSS,ground,,core,core ground,yes,2.83
+   24,north,1496.0,3045.0,pad_vss_1,sg13g2_IOPadVss,VSS,ground,,core,core ground,yes,2.84
    25,north,1648.0,3045.0,pad_scan_out_4,sg13g2_IOPadOut4mA,scan_out[4],out,4,I/O,scan chain 4 output on clk_core,no,
    26,north,1800.0,3045.0,pad_scan_in_5,sg13g2_IOPadIn,scan_in[5],in,,I/O,scan chain 5 input on clk_core,no,
    27,north,1952.0,3045.0,pad_scan_out_5,sg13g2_IOPadOut4mA,scan_out[5],out,4,I/O,scan chain 5 output on clk_core,no,
    28,north,2104.0,3045.0,pad_iovdd_1,sg13g2_IOPadIOVdd,IOVDD,supply,,I/O,I/O supply 3.3 V,yes,
    29,north,2256.0,3045.0,pad_scan_in_6,sg13g2_IOPadIn,scan_in[6],in,,I/O,scan chain 6 input on clk_core,no,
-   30,north,2408.0,3045.0,pad_vdd_3,sg13g2_IOPadVdd,VDD,supply,,core,core supply 1.2 V,yes,3.46
+   30,north,2408.0,3045.0,pad_vdd_3,sg13g2_IOPadVdd,VDD,supply,,core,core supply 1.2 V,yes,3.47
    31,north,2560.0,3045.0,pad_scan_out_6,sg13g2_IOPadOut4mA,scan_out[6],out,4,I/O,scan chain 6 output on clk_core,no,
    32,north,2712.0,3045.0,pad_scan_in_7,sg13g2_IOPadIn,scan_in[7],in,,I/O,scan chain 7 input on clk_core,no,
    33,east,3045.0,2712.0,pad_scan_out_14,sg13g2_IOPadOut4mA,scan_out[14],out,4,I/O,scan chain 14 output on spi_sclk,no,
@@ -213,12 +213,12 @@ database disagree.
    54,south,1952.0,105.0,pad_iovss_3,sg13g2_IOPadIOVss,IOVSS,ground,,I/O,I/O ground,yes,
    55,south,1800.0,105.0,pad_scan_out_10,sg13g2_IOPadOut4mA,scan_out[10],out,4,I/O,scan chain 10 output on clk_core,no,
    56,south,1648.0,105.0,pad_scan_in_10,sg13g2_IOPadIn,scan_in[10],in,,I/O,scan chain 10 input on clk_core,no,
-   57,south,1496.0,105.0,pad_vdd_5,sg13g2_IOPadVdd,VDD,supply,,core,core supply 1.2 V,yes,10.38
+   57,south,1496.0,105.0,pad_vdd_5,sg13g2_IOPadVdd,VDD,supply,,core,core supply 1.2 V,yes,10.39
    58,south,1344.0,105.0,pad_scan_out_9,sg13g2_IOPadOut4mA,scan_out[9],out,4,I/O,scan chain 9 output on clk_core,no,
    59,south,1192.0,105.0,pad_scan_in_9,sg13g2_IOPadIn,scan_in[9],in,,I/O,scan chain 9 input on clk_core,no,
    60,south,1040.0,105.0,pad_iovdd_3,sg13g2_IOPadIOVdd,IOVDD,supply,,I/O,I/O supply 3.3 V,yes,
    61,south,888.0,105.0,pad_scan_out_8,sg13g2_IOPadOut4mA,scan_out[8],out,4,I/O,scan chain 8 output on clk_core,no,
-   62,south,736.0,105.0,pad_vss_4,sg13g2_IOPadVss,VSS,ground,,core,core ground,yes,4.68
+   62,south,736.0,105.0,pad_vss_4,sg13g2_IOPadVss,VSS,ground,,core,core ground,yes,4.69
    63,south,584.0,105.0,pad_scan_in_8,sg13g2_IOPadIn,scan_in[8],in,,I/O,scan chain 8 input on clk_core,no,
    64,south,432.0,105.0,pad_scan_out_7,sg13g2_IOPadOut4mA,scan_out[7],out,4,I/O,scan chain 7 output on clk_core,no,
 
@@ -261,20 +261,20 @@ files do not tie to one pad.
      - 5.30
    * - ``pad_vdd_1``
      - west
-     - 0.56
-     - 0.70
+     - 0.57
+     - 0.71
    * - ``pad_vdd_2``
      - north
-     - 3.36
-     - 4.20
+     - 3.37
+     - 4.21
    * - ``pad_vss_1``
      - north
-     - 2.83
-     - 3.54
+     - 2.84
+     - 3.55
    * - ``pad_vdd_3``
      - north
-     - 3.46
-     - 4.33
+     - 3.47
+     - 4.34
    * - ``pad_vss_3``
      - east
      - 2.16
@@ -293,12 +293,12 @@ files do not tie to one pad.
      - 4.64
    * - ``pad_vdd_5``
      - south
-     - 10.38
-     - 12.98
+     - 10.39
+     - 12.99
    * - ``pad_vss_4``
      - south
-     - 4.68
-     - 5.85
+     - 4.69
+     - 5.86
 
 ``pad_vdd_5`` carries almost half of VDD. It stands at the south end of the
 central column, where the logic draws its current, and has its own strap into

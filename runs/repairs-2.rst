@@ -134,5 +134,17 @@ Hold at the scan chain heads, from an own timing run per corner of the
 +0.06 ns (slow, ``u_peaks.gen_view[0].value[23]``), +0.67 ns (typical),
 +0.98 ns (fast).
 
+Hand-off: ``make handoff``, ``make pad-list`` and ``make handoff-check``
+(``HANDOFF_RUN=repairs-2``). The first handoff-check failed on the pad list
+alone (``pad_list: FAIL, doc/integration.rst row 15 ... 0.56``): six supply pads
+now carry 0.01 mA more (pad 15, 0.57 mA; pad 57, 10.39 mA). After the
+integration notes' pad tables took the new currents, handoff-check passed:
+64 pads, ``func`` setup 0.053 / 1.375 / 1.917 ns and hold 0.061 / 0.128 /
+0.033 ns at the slow, typical and fast corners from the physical netlist with
+SPEF.
+
+A ``--only routing`` run with the pending row in place, in its own output
+folder, gave ``OPEN  routing  5 of 6 items passed`` (``SIGNOFF PARTIAL``).
+
 Not run: a clean release run of release 1.3 (``make signoff`` from an empty
-build folder), the ``--release`` run, and ``make pad-list``.
+build folder) and the ``--release`` run.

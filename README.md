@@ -132,6 +132,12 @@ Verdicts of run repairs-2, as they came:
   (60 of 60), `frozen` (7 of 7), `drc` (0 violations), `lvs` (25 of 25),
   `gatesim` (24 of 24), `mutants` (28 of 30, 17 of 20), `power` and `ir`
   pass; runs/signoff.csv holds the run's 52 figures for `acq_chip_repairs`.
+- `signoff run --only routing` with the pending row in place (own output
+  folder): `OPEN routing`, `top_layer` alone.
+- `make handoff`, `make pad-list` and `make handoff-check`
+  (`HANDOFF_RUN=repairs-2`): PASS, after the integration notes' pad tables
+  took six supply currents that moved by 0.01 mA (the first handoff-check
+  failed on them).
 - Project checks, each run on its own (not through `make signoff`):
   check-utilization, check-top-layer, check-trunk, check-spares,
   check-revision, check-clock, check-idle-power, power-windows, check-em,
