@@ -104,7 +104,7 @@ record runs/repairs-2.rst), and is not signed off: sign-off leaves the
   ns), read after each mode's own constraints in `acq_chip_repairs`; the
   budgets of releases 1.0 to 1.2 stay in signoff/acq_chip_modes.toml. Hold at
   the chain heads is met at every corner, with one hold buffer in front of a
-  combiner chain head.
+  combiner chain head (run repairs-2).
 
 Tests (record runs/repairs-tests.rst): three new bench runs,
 `test=capture_restart`, `test=search_at_end` and `test=abort_restart`, fail on
@@ -127,8 +127,8 @@ Verdicts of run repairs-2, as they came:
   routing`, `routing` failing on `top_layer` alone, the same 44 bond-pad
   ports as releases 1.0 to 1.2. The pending row `acq_chip_repairs:routing:top_layer`
   was added while the run went on, after it had read signoff/pending; with
-  the row a run with these results ends `SIGNOFF OPEN`, which was not
-  re-run in full. `equiv`, `structure`, `crossings` (19 of 19), `slack`
+  the row the same failures would leave sign-off open, and the full run was
+  not repeated. `equiv`, `structure`, `crossings` (19 of 19), `slack`
   (60 of 60), `frozen` (7 of 7), `drc` (0 violations), `lvs` (25 of 25),
   `gatesim` (24 of 24), `mutants` (28 of 30, 17 of 20), `power` and `ir`
   pass; runs/signoff.csv holds the run's 52 figures for `acq_chip_repairs`.
@@ -153,9 +153,11 @@ only when a COMMAND write is accepted, about one random state in 2^15. The new
 flow/eco_patch_check.py checks each patch with another seed before layout; it
 passes release 1.1's patch and failed each faulty one.
 
-Scripts that the new layout no longer needs stay in the tree outside the
-build: the flow of releases 1.0 to 1.2 runs as before from the commits named
-in their sections, and release 1.3's flow builds on their results.
+Release 1.3's build runs the flows of releases 1.0 to 1.2 first and builds on
+their results. The metal-only revision trial of release 1.2 (flow/revision_trial.mk,
+`make revision-trial` and `make revision-trial-masks`) is not part of it and
+stays outside the build and CI; it runs on release 1.2's database as commit
+cdecf04 has it.
 
 Weaknesses of release 1.3's work, which stay listed:
 
