@@ -108,7 +108,7 @@ SPARE_FLOPS=24 REVISION_VALUE=0x0103``, not through ``make signoff``:
    * - Check
      - Result
    * - check-utilization
-     - PASS, 53.99% on a square core (ceiling 54.0%)
+     - PASS, 53.99% (854,379 um2) on a square core (ceiling 54.0%)
    * - check-top-layer
      - PASS, no signal wire or via above Metal5, 44 ports on their bond pads
    * - check-trunk

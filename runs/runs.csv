@@ -104,5 +104,6 @@ spare-4,release run,0.053,0.0,0.032,,0,853334
 spare-4,sign-off --release,0.053,0.0,0.032,,0,853334
 repairs-1,ECO route,0.053,0.0,0.028,,0,854334
 repairs-1,sign-off (stopped at equiv),0.053,0.0,,,,854334
-repairs-2,ECO route,0.053,0.0,0.028,,0,
-repairs-2,sign-off,0.053,0.0,0.033,,0,
+repairs-2,ECO route,0.053,0.0,0.028,,0,854379
+repairs-2,sign-off,0.053,0.0,0.033,,0,854379
+repairs-tests,RTL bench and mutants,,,,,,
