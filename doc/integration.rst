@@ -18,12 +18,12 @@ Releases
 
 Release 1.3 is release 1.2 with three repairs and REVISION 0x0103. A capture
 started right after another one with ``clk_sample`` held stores sample 0 at
-the second rising edge after CAPTURE_BUSY is set, as the interface
-specification states, where release 1.2 stores it two edges late. At the end
-of every operation the busy bit clears in the core cycle in which the done
-bits are set, so a start or a STATUS read in that cycle finds the operation
-running, where release 1.2 refuses a SEARCH there with ERROR.NO_CAPTURE alone
-and reads STATUS as neither running nor done. The tester may drive the scan
+the edge that the interface specification gives (Operations, CAPTURE), where
+release 1.2 stores it two edges late. At the end of every operation the busy
+bit clears in the core cycle in which the done bits are set, so a start or a
+STATUS read in that cycle finds the operation running, where release 1.2
+refuses a SEARCH there with ERROR.NO_CAPTURE alone and reads STATUS as
+neither running nor done. The tester may drive the scan
 inputs anywhere from 2.0 to 3.0 ns after its clock edge (Test modes, Scan).
 With release 1.2, wait for the done bit or ``irq`` before the next start, and
 let ``clk_sample`` run for two rising edges after a capture ends before you

@@ -245,17 +245,18 @@ The host starts one operation at a time with a write to COMMAND.
   clears CAPTURE_VALID and sets CAPTURE_BUSY, and at the end sets
   CAPTURE_VALID and CAPTURE_DONE. The start reaches the sample domain through
   a two-stage synchronizer. Sample 0 of the capture is the one taken at the
-  second rising edge of ``clk_sample`` after CAPTURE_BUSY is set, and sample
-  ``m`` the one taken ``m`` edges later. If you need to know exactly which
-  samples are stored, hold ``clk_sample`` low from any time before the 32nd
-  data bit of the COMMAND frame until CAPTURE_BUSY reads 1. This holds for a
-  capture started right after another one too. After ``rst_n`` rises, let
-  ``clk_sample`` make two rising edges before you hold it, because the sample
-  domain leaves reset only then: a capture started earlier takes sample 0 at
-  the fourth rising edge after ``rst_n`` rises. The capture ends at the rising
-  edge of ``clk_sample`` after the one that takes sample 32767, so the clock
-  must run one edge past the last sample. CAPTURE_DONE and CAPTURE_VALID are
-  set within eight core cycles after that edge.
+  second rising edge of ``clk_sample`` after the capture request rises, three
+  core cycles after CAPTURE_BUSY is set, and sample ``m`` the one taken ``m``
+  edges later. If you need to know exactly which samples are stored, hold
+  ``clk_sample`` low from any time before the 32nd data bit of the COMMAND
+  frame until CAPTURE_BUSY reads 1. This holds for a capture started right
+  after another one too. After ``rst_n`` rises, let ``clk_sample`` make two
+  rising edges before you hold it, because the sample domain leaves reset only
+  then: a capture started earlier takes sample 0 at the fourth rising edge
+  after ``rst_n`` rises. The capture ends at the rising edge of ``clk_sample``
+  after the one that takes sample 32767, so the clock must run one edge past
+  the last sample. CAPTURE_DONE and CAPTURE_VALID are set within eight core
+  cycles after that edge.
 * SEARCH latches SEARCH_CONFIG and NCO_WORD, clears SEARCH_DONE, builds the
   code spectrum, correlates the 16 periods and runs the combine pass. At the
   end it sets SEARCH_DONE in STATUS and in IRQ_STATUS, and updates

@@ -39,7 +39,8 @@ operation's end), a scan tester window, and REVISION 0x0103, made as an ECO on
 release 1.2's final routed database. No release is signed off yet. On all
 four, sign-off leaves one item open, `top_layer`, a row of the tool. Release
 1.3's development run repairs-2 on commit 643d111 ended sign-off with
-``SIGNOFF FAIL` on the `top_layer` row alone (29 checks pass); its pending row was added while the run went on, after the run had read the list`, and every project check that ran passes (section Release 1.3).
+`SIGNOFF FAIL` on the `top_layer` row alone (29 checks pass), and every
+project check that ran passes (section Release 1.3).
 No clean release run of release 1.3 has been made.
 
 The open item stands in signoff/pending for each level (`acq_chip`,
