@@ -38,10 +38,11 @@ Release 1.3 is the current design: release 1.2 with two repairs of its RTL
 operation's end), a scan tester window, and REVISION 0x0103, made as an ECO on
 release 1.2's final routed database. No release is signed off yet. On all
 four, sign-off leaves one item open, `top_layer`, a row of the tool. Release
-1.3's development run repairs-2 on commit 643d111 ended sign-off with
-`SIGNOFF FAIL` on the `top_layer` row alone (29 checks pass), and every
-project check that ran passes (section Release 1.3).
-No clean release run of release 1.3 has been made.
+1.3's clean release run repairs-3 on commit c24be11 rebuilt releases 1.0 to
+1.3 from an empty build folder. Its sign-off ended `SIGNOFF OPEN` on the
+`top_layer` row alone (28 checks pass), the `--release` run ended `SIGNOFF
+FAIL` on that row alone (29 checks pass), and every project check passes
+(record runs/repairs-3.rst).
 
 The open item stands in signoff/pending for each level (`acq_chip`,
 `acq_chip_eco`, `acq_chip_spare` and `acq_chip_repairs`) with its cause: the
@@ -51,7 +52,7 @@ Metal5, 44 ports on their bond pads) and passes. The tool's routing help says
 that ports count towards this limit, which the locked limits set at Metal5 for
 a die whose ports can only stand on TopMetal2 bond pads. It was tried again
 with signoff 1.6d on the layouts of runs closure-3, closure-6, closure-7,
-exponent-3, spare-3, spare-4 and repairs-2 with the same result.
+exponent-3, spare-3, spare-4, repairs-2 and repairs-3 with the same result.
 
 IR drop and supply electromigration, the headline, meet their limits with wide
 margins on every release: over all 17 power windows the worst drop is about
@@ -85,7 +86,9 @@ mutants under `acq_chip_repairs`. No layout of a later release is built in CI.
 Release 1.3 is release 1.2 with three repairs and REVISION 0x0103, made as an
 ECO on release 1.2's final routed database by run repairs-2 (commit 643d111;
 record runs/repairs-2.rst), and is not signed off: sign-off leaves the
-`top_layer` tool row open.
+`top_layer` tool row open. Its clean release run repairs-3 (commit c24be11,
+record runs/repairs-3.rst) rebuilt it from an empty build folder with the
+same sign-off figures and the same layout picture.
 
 - A capture started right after another one, with `clk_sample` held from
   before the COMMAND frame's 32nd data bit until CAPTURE_BUSY reads 1, stored
@@ -174,16 +177,16 @@ Weaknesses of release 1.3's work, which stay listed:
 - The ECO size has no bar of its own; it is reported (181 cells added and 136 removed in run repairs-2, 317 in all, above the 300 that release 1.2 had as its bar).
 - The repair, route and tail steps of flow/eco_repairs.tcl repeat those of the
   release 1.1 and 1.2 scripts, which stay as they built their databases.
-- No clean release run of release 1.3 has been made: releases 1.0 to 1.2 were
-  rebuilt in a clean clone of commit 793cc75, whose inputs of those releases
-  the later commits keep, and the ECO ran on that build.
 
 ![Release 1.3's filled layout, run repairs-2](runs/repairs-2_layout.png)
 
 ### Targets of release 1.3
 
 Figures are from run repairs-2 (commit 643d111) against release 1.2's clean
-release run spare-4. Slow corner is 1.08 V, 125 C.
+release run spare-4. Slow corner is 1.08 V, 125 C. The clean release run
+repairs-3 gave the same figures for release 1.3 in every row but two. Its
+own timing runs of the hold at the chain heads were not repeated, and its
+recovery and removal figures were not read.
 
 | Target | Limit | Release 1.2 (spare-4) | Release 1.3 (repairs-2, commit 643d111) | Source |
 |---|---|---|---|---|
