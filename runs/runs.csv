@@ -106,4 +106,6 @@ repairs-1,ECO route,0.053,0.0,0.028,,0,854334
 repairs-1,sign-off (stopped at equiv),0.053,0.0,,,,854334
 repairs-2,ECO route,0.053,0.0,0.028,,0,854379
 repairs-2,sign-off,0.053,0.0,0.033,,0,854379
+repairs-3,release run,0.053,0.0,0.033,,0,854379
+repairs-3,sign-off --release,0.053,0.0,0.033,,0,854379
 repairs-tests,RTL bench and mutants,,,,,,

@@ -178,7 +178,7 @@ Weaknesses of release 1.3's work, which stay listed:
 - The repair, route and tail steps of flow/eco_repairs.tcl repeat those of the
   release 1.1 and 1.2 scripts, which stay as they built their databases.
 
-![Release 1.3's filled layout, run repairs-2](runs/repairs-2_layout.png)
+![Release 1.3's filled layout, run repairs-2 (run repairs-3 drew the same picture byte for byte)](runs/repairs-2_layout.png)
 
 ### Targets of release 1.3
 
