@@ -8,11 +8,11 @@ SPARE_CONFIG = signoff/acq_chip_spare.toml
 REPAIR_CONFIG = signoff/acq_chip_repairs.toml
 SIGNOFF_THREADS ?= 8
 
-.PHONY: test model-test cases unit bench eco-bench spare-bench repair-bench mutants early signoff signoff-1.2 signoff-1.1 \
+.PHONY: test model-test cases unit check-cases bench eco-bench spare-bench repair-bench mutants early signoff signoff-1.2 signoff-1.1 \
   signoff-1.0 clean
 
 # Run what CI runs
-test: model-test unit bench eco-bench spare-bench repair-unit repair-bench ci-flow early
+test: model-test unit check-cases bench eco-bench spare-bench repair-unit repair-bench ci-flow early
 
 # Check the reference model against its known answers
 model-test:
@@ -29,6 +29,10 @@ unit:
 	bash tests/unit/front/run.sh
 	bash tests/unit/control/run.sh
 	bash tests/unit/control/run.sh icarus
+
+# Run the strict antenna check and the pad ring DRC on small bad and clean layouts
+check-cases:
+	bash tests/check_cases.sh
 
 # Run the top-level bench and mutants under sign-off
 bench:

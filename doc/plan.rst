@@ -824,6 +824,16 @@ unreadable line or a tool error is a failure.
    * - ``bist-netlist``
      - the bench's BIST test on the final netlist
      - BIST_PASS with BIST_RESULT clear
+   * - ``check-antenna-strict``
+     - antenna ratios on the final GDS, the SRAMs' and I/O cells' own wiring and
+       gates included, with a diode or driver counted only from the metal that
+       joins it (a copy of the kit's antenna deck made at run time)
+     - 200, the technology LEF's limit; a ratio up to 220 may stand
+   * - ``check-pad-drc``
+     - the kit's main deck and extra rules (``sg13g2_maximal.drc``) on the pad
+       ring cut out of the final GDS: four bands from 60 to 370 um inside the
+       die edges
+     - no marker
    * - ``check-spares``
      - release 1.2's spare clusters: ties, loads, placement status, spread
        and the nearest clock branch net with room for a leaf
@@ -832,6 +842,24 @@ unreadable line or a tool error is a failure.
    * - ``check-revision``
      - the tie cell that each of the 16 REVISION read-data bits traces to
      - one revision tie a bit, the value of the release (0x0102)
+
+Sign-off's ``antenna`` check runs ``check_antennas``, which reads the routed
+wires alone, and its ``drc`` reads no cut inside a pad and leaves the extra rules
+out of a release run of this size. ``check-antenna-strict`` and
+``check-pad-drc`` stand in for what they leave out. Both run beside the other
+checks, since each takes half an hour or more. ``check-antenna-strict`` passes
+a marker whose largest cumulative metal ratio is 220 or less, as the tool
+documentation allows for this deck ('signoff help closing', ihp-sg13g2), and
+lists it. ``check-pad-drc`` leaves out the density rules, which need the whole
+die and which sign-off judges; Pad.fR, which the kit's bond pad breaks against
+its own I/O cell, as sign-off notes; markers that the hierarchical run places
+inside one of the kit's cells, which come from that cell's own shapes (the
+bond pad's TopVia2 under its opening, Pad.kR); and markers within 1 um of a
+band's cut line. It lists each kind with its count. ``make check-cases`` (in
+CI) runs both on small layouts that the project writes (tests/cases): a gate
+under a 60 um Metal2 plate and a VDD pad with a grid's via array over its own
+TopMetal2 pin must fail, a gate under a 7.1 um plate (ratio about 209) and a
+lone pad must pass.
 
 ``check-spares`` and ``check-revision`` run from release 1.2 on, which names
 them in ``RELEASE_CHECKS`` together with ``SPARE_FLOPS=24``. The section Spare
@@ -1197,6 +1225,32 @@ VSS strap can fall into two parts. Each part is split into pieces of at most
 28 um, 5 um apart, because the kit allows metal wider than 30 um only with
 slits. The mesh's TopVia2 arrays under a VSS piece are replaced by one array over
 the whole crossing with its ring.
+
+A pad joins its own TopMetal1 and TopMetal2 supply pins with TopVia2 of its
+own. Where pdngen's ring meets such a pin, on the east and west VDD pads, its
+array over the pin would overlap the pad's cuts (TV2.a and TV2.b), so
+``flow/pad_straps.tcl`` removes every TopVia2 array that lies over a pad's
+TopMetal2 supply pin of the same net; the ring's strap meets that pin on
+TopMetal2. Arrays over the pads' TopMetal1 rails, where a pad has no TopVia2,
+stay: they feed the east and west VSS pads.
+
+Antenna diodes at the SRAM inputs
+---------------------------------
+
+``check_antennas`` sees only the routed wire on a net into an SRAM, while the
+gate inside the SRAM also carries the SRAM's own wiring (its LEF's
+``ANTENNAPARTIALMETALAREA``, up to about 41% of the limit). Before global
+routing, ``flow/macro_diodes.tcl`` puts one ``sg13g2_antennanp`` on the net of
+each SRAM input, so that no route to that pin, the ECOs' included, leaves the
+gate without a diode. Each diode is placed under its pin on one of the first
+four rows outside the halo, the pins in x order taking the rows in turn, since
+the four pins of a data bit lie closer than four diodes' width, and
+``detailed_placement`` then legalizes them. In run ``antenna-1`` this gave
+3,712 diodes at the 13 SRAMs; most sit 30 to 40 um from their pin (the halo),
+and legalization took the farthest 172 um away, where the rows under the pins
+were full. The diodes add about 20,200 um2 of cell area, which takes the
+utilization above the band of the section Utilization (see the README's list of
+misses).
 
 Pad order
 ---------

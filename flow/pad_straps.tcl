@@ -204,6 +204,75 @@ foreach net_name {VDD VSS} {
 }
 puts "removed $pad_vias TopVia2 arrays inside the north and south supply pads and the bond pads"
 
+# Keep TopVia2 off the pads' own TopMetal2 supply pins
+# A pad joins its TopMetal1 and TopMetal2 supply pins with TopVia2 of its own, so an
+# array that pdngen puts over such a pin overlaps the pad's cuts and breaks TV2.a and
+# TV2.b (one array in each east and west VDD pad). The ring's strap meets the pin on
+# TopMetal2, so the pin needs no array. Arrays over the pads' TopMetal1 rails, where a
+# pad has no TopVia2, stay: they feed the east and west VSS pads.
+proc orient_point {orient x y} {
+  switch $orient {
+    R0 { return [list $x $y] }
+    R90 { return [list [expr {-$y}] $x] }
+    R180 { return [list [expr {-$x}] [expr {-$y}]] }
+    R270 { return [list $y [expr {-$x}]] }
+    MY { return [list [expr {-$x}] $y] }
+    MYR90 { return [list [expr {-$y}] [expr {-$x}]] }
+    MX { return [list $x [expr {-$y}]] }
+    MXR90 { return [list $y $x] }
+  }
+  error "unknown orientation $orient"
+}
+proc master_box_to_die {inst x0 y0 x1 y1} {
+  set orient [$inst getOrient]
+  set master [$inst getMaster]
+  lassign [orient_point $orient 0 0] ax ay
+  lassign [orient_point $orient [$master getWidth] [$master getHeight]] bx by
+  set ox [expr {[[$inst getBBox] xMin] - min($ax, $bx)}]
+  set oy [expr {[[$inst getBBox] yMin] - min($ay, $by)}]
+  lassign [orient_point $orient $x0 $y0] cx cy
+  lassign [orient_point $orient $x1 $y1] dx dy
+  return [list [expr {$ox + min($cx, $dx)}] [expr {$oy + min($cy, $dy)}] \
+    [expr {$ox + max($cx, $dx)}] [expr {$oy + max($cy, $dy)}]]
+}
+set pin_boxes {}
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_IOPad* [[$inst getMaster] getName]]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getName] ni {VDD VSS}} continue
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach shape [$mpin getGeometry] {
+        if {[[$shape getTechLayer] getName] ne "TopMetal2"} continue
+        lappend pin_boxes [list [$net getName] {*}[master_box_to_die $inst [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]]
+      }
+    }
+  }
+}
+set pin_vias 0
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia]} continue
+      set via [$box getBlockVia]
+      if {$via eq "NULL"} { set via [$box getTechVia] }
+      if {[[$via getBottomLayer] getName] ne "TopMetal1" || [[$via getTopLayer] getName] ne "TopMetal2"} continue
+      foreach pin $pin_boxes {
+        lassign $pin pin_net px0 py0 px1 py1
+        if {$pin_net ne $net_name} continue
+        if {[$box xMax] > $px0 && [$box xMin] < $px1 && [$box yMax] > $py0 && [$box yMin] < $py1} {
+          puts [format "removed the %s TopVia2 array at (%.2f, %.2f) over a pad's TopMetal2 pin" $net_name \
+            [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+          odb::dbSBox_destroy $box
+          incr pin_vias
+          break
+        }
+      }
+    }
+  }
+}
+puts "removed $pin_vias TopVia2 arrays over the pads' TopMetal2 supply pins"
+
 # Check that every VSS strap has its array to the ring
 foreach strap $straps {
   lassign $strap net_name layer_name sx0 sy0 sx1 sy1

@@ -5,6 +5,7 @@ CHECK_RESULTS ?= build/flow/results/ihp-sg13g2/acq_chip/$(or $(FLOW_VARIANT),fin
 SIGNOFF_RUN ?= build/signoff/acq_chip
 FINAL_ODB ?= $(CHECK_RESULTS)/6_final.odb
 FINAL_NETLIST ?= $(CHECK_RESULTS)/6_final.v
+FINAL_GDS ?= $(CHECK_RESULTS)/6_final.gds
 SIGNOFF_SPEF ?= $(SIGNOFF_RUN)/parasitics/slow_1p08V_125C.spef
 CHECK_KIT = $(FLOW_HOME)/platforms/ihp-sg13g2
 SLOW_LIBS ?= $(CHECK_KIT)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
@@ -34,8 +35,11 @@ BENCH_FILES ?= $(call design_list,["bench"]["files"])
 
 PROJECT_CHECKS = check-em check-trunk check-clock check-idle-power power-windows check-utilization \
   check-top-layer scan-shift-sim reset-xcheck bist-netlist
+# The two KLayout checks take half an hour or more and run beside the others
+PROJECT_CHECKS_BESIDE = check-antenna-strict check-pad-drc
+CHECK_LOGS = build/scripts/logs
 
-.PHONY: project-checks $(PROJECT_CHECKS) check-spares check-revision
+.PHONY: project-checks $(PROJECT_CHECKS) $(PROJECT_CHECKS_BESIDE) check-spares check-revision
 
 # Checks of a later release, which that release names on the command line
 RELEASE_CHECKS ?=
@@ -58,6 +62,16 @@ check-idle-power:
 # Signal wiring above Metal5, where sign-off's routing check counts the bond pads
 check-top-layer:
 	TOP_LAYER_ODB=$(FINAL_ODB) TOP_LAYER_PORTS=44 $(CHECK_OPENROAD) signoff/scripts/check_top_layer.tcl
+
+# Antennas on the GDS, with the SRAMs' own wiring and a diode or driver counted only
+# from the metal that joins it, where sign-off's antenna check reads the routed wires alone
+check-antenna-strict:
+	ANTENNA_WORK=build/scripts/antenna_strict signoff/scripts/antenna_strict.sh $(FINAL_GDS) acq_chip
+
+# The kit's main deck and extra rules on the pad ring, where sign-off's DRC reads no cut
+# inside a pad and leaves the extra rules out
+check-pad-drc:
+	PAD_DRC_WORK=build/scripts/pad_drc signoff/scripts/pad_drc.sh $(FINAL_GDS)
 
 # Power, static drop and supply EM in every power window of the bench
 power-windows:
@@ -101,10 +115,20 @@ check-revision:
 
 # Run every check, then report all that failed
 project-checks:
-	@failed=""; \
+	@failed=""; mkdir -p $(CHECK_LOGS); pids=""; \
+	for check in $(PROJECT_CHECKS_BESIDE); do \
+	  echo "project-checks: starting $$check beside the others, log $(CHECK_LOGS)/$$check.log"; \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check > $(CHECK_LOGS)/$$check.log 2>&1 & \
+	  pids="$$pids $$!:$$check"; \
+	done; \
 	for check in $(PROJECT_CHECKS) $(RELEASE_CHECKS); do \
 	  echo "project-checks: running $$check"; \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed="$$failed $$check"; \
+	done; \
+	for entry in $$pids; do \
+	  pid=$${entry%%:*}; check=$${entry#*:}; \
+	  wait $$pid || failed="$$failed $$check"; \
+	  echo "project-checks: $$check"; cat $(CHECK_LOGS)/$$check.log; \
 	done; \
 	if [ -n "$$failed" ]; then echo "project-checks: FAIL,$$failed"; exit 1; fi; \
 	echo "project-checks: PASS"
