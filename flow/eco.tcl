@@ -341,6 +341,8 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $masters $name]} continue
   if {[dict get $masters $name] ne [[$inst getMaster] getName]} continue
+  # The SRAM input diodes stay free to make room; a moved one's net is routed again
+  if {[string match macro_diode_* $name]} continue
   $inst setPlacementStatus LOCKED
   lappend locked $inst
 }
