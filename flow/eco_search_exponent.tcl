@@ -256,7 +256,12 @@ foreach inst [$block getInsts] {
   $inst setPlacementStatus LOCKED
   lappend locked $inst
 }
-detailed_placement
+# Should the rows near the SRAMs be full, the legalizer may go as far as a channel's
+# mouth (800 um) and across a macro column's SRAM (400 um).
+if {[catch {detailed_placement} message]} {
+  puts "legalizing again with a reach of 800 um by 400 um after: $message"
+  detailed_placement -max_displacement {800 400}
+}
 foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
 foreach inst $added {
@@ -316,7 +321,12 @@ foreach inst [$block getInsts] {
   $inst setPlacementStatus LOCKED
   lappend locked $inst
 }
-detailed_placement
+# Should the rows near the SRAMs be full, the legalizer may go as far as a channel's
+# mouth (800 um) and across a macro column's SRAM (400 um).
+if {[catch {detailed_placement} message]} {
+  puts "legalizing again with a reach of 800 um by 400 um after: $message"
+  detailed_placement -max_displacement {800 400}
+}
 foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
 report_slack exponent_repaired slow
