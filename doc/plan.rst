@@ -852,14 +852,17 @@ a marker whose largest cumulative metal ratio is 220 or less, as the tool
 documentation allows for this deck ('signoff help closing', ihp-sg13g2), and
 lists it. ``check-pad-drc`` leaves out the density rules, which need the whole
 die and which sign-off judges; Pad.fR, which the kit's bond pad breaks against
-its own I/O cell, as sign-off notes; markers that the hierarchical run places
-inside one of the kit's cells, which come from that cell's own shapes (the
-bond pad's TopVia2 under its opening, Pad.kR); and markers within 1 um of a
-band's cut line. It lists each kind with its count. ``make check-cases`` (in
-CI) runs both on small layouts that the project writes (tests/cases): a gate
-under a 60 um Metal2 plate and a VDD pad with a grid's via array over its own
-TopMetal2 pin must fail, a gate under a 7.1 um plate (ratio about 209) and a
-lone pad must pass.
+its own I/O cell, as sign-off notes; inside the flow platform's bond pad, up to
+144 Pad.kR markers in each of its orientation variants, the count that the
+bond pad gives alone (TopVia2 under its opening), and one Pad.d1R, a
+recommended rule that it breaks against its own I/O cell's Activ (8.1 um
+against 11.2); and markers within 1 um of a band's cut line. A bond pad
+variant with more markers than that counts them all. The check lists each
+kind with its count. ``make check-cases`` (in CI) runs both checks on small
+layouts that the project writes (tests/cases): a gate under a 60 um Metal2
+plate and a VDD pad with a grid's via array over its own TopMetal2 pin must
+fail; a gate under a 7.1 um plate (ratio about 209), a lone VDD pad and the
+lone bond pad, with its 144 Pad.kR markers, must pass.
 
 ``check-spares`` and ``check-revision`` run from release 1.2 on, which names
 them in ``RELEASE_CHECKS`` together with ``SPARE_FLOPS=24``. The section Spare
@@ -1233,24 +1236,6 @@ array over the pin would overlap the pad's cuts (TV2.a and TV2.b), so
 TopMetal2 supply pin of the same net; the ring's strap meets that pin on
 TopMetal2. Arrays over the pads' TopMetal1 rails, where a pad has no TopVia2,
 stay: they feed the east and west VSS pads.
-
-Antenna diodes at the SRAM inputs
----------------------------------
-
-``check_antennas`` sees only the routed wire on a net into an SRAM, while the
-gate inside the SRAM also carries the SRAM's own wiring (its LEF's
-``ANTENNAPARTIALMETALAREA``, up to about 41% of the limit). Before global
-routing, ``flow/macro_diodes.tcl`` puts one ``sg13g2_antennanp`` on the net of
-each SRAM input, so that no route to that pin, the ECOs' included, leaves the
-gate without a diode. Each diode is placed under its pin on one of the first
-four rows outside the halo, the pins in x order taking the rows in turn, since
-the four pins of a data bit lie closer than four diodes' width, and
-``detailed_placement`` then legalizes them. In run ``antenna-1`` this gave
-3,712 diodes at the 13 SRAMs; most sit 30 to 40 um from their pin (the halo),
-and legalization took the farthest 172 um away, where the rows under the pins
-were full. The diodes add about 20,200 um2 of cell area, which takes the
-utilization above the band of the section Utilization (see the README's list of
-misses).
 
 Pad order
 ---------

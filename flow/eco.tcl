@@ -336,46 +336,15 @@ repair_timing -setup -hold -verbose -repair_tns 100 -skip_buffer_removal \
 # Left free, the placer moved thousands of cells to make room, and the incremental
 # global route of their nets, trunk nets on the non-default rule among them, had not
 # ended after 30 minutes (trial on run closure).
-#
-# A diode that the flow put beside an SRAM input is left on the old net when the
-# repair drives that input from a new buffer (eco_load beside the pin, a hold or a
-# fanout buffer). It then protects no SRAM gate, and takes the site beside the pin
-# that the new buffer needs: in release 1.0's first pass 198 cells found no site with
-# the diodes kept. Such a diode is removed; the new buffer's output joins the SRAM
-# pin's net from the first metal on.
-set orphans 0
-foreach inst [$block getInsts] {
-  if {![string match macro_diode_* [$inst getName]]} continue
-  set net [[$inst findITerm A] getNet]
-  set feeds_sram 0
-  if {$net ne "NULL"} {
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getType] eq "BLOCK"} { set feeds_sram 1; break }
-    }
-  }
-  if {!$feeds_sram} {
-    odb::dbInst_destroy $inst
-    incr orphans
-  }
-}
-puts "removed $orphans SRAM input diodes whose net no longer reaches an SRAM input"
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $masters $name]} continue
   if {[dict get $masters $name] ne [[$inst getMaster] getName]} continue
-  # The SRAM input diodes stay free to make room; a moved one's net is routed again
-  if {[string match macro_diode_* $name]} continue
   $inst setPlacementStatus LOCKED
   lappend locked $inst
 }
-# Should the channels still be full, the legalizer may go as far as a channel's mouth
-# (800 um) and across a macro column's SRAM (400 um), and the pass after repairs what
-# the distance costs.
-if {[catch {detailed_placement} message]} {
-  puts "legalizing again with a reach of 800 um by 400 um after: $message"
-  detailed_placement -max_displacement {800 400}
-}
+detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 puts "legalized the ECO's cells around [llength $locked] held cells"
 check_placement -verbose

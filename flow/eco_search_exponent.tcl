@@ -256,12 +256,7 @@ foreach inst [$block getInsts] {
   $inst setPlacementStatus LOCKED
   lappend locked $inst
 }
-# Should the rows near the SRAMs be full, the legalizer may go as far as a channel's
-# mouth (800 um) and across a macro column's SRAM (400 um).
-if {[catch {detailed_placement} message]} {
-  puts "legalizing again with a reach of 800 um by 400 um after: $message"
-  detailed_placement -max_displacement {800 400}
-}
+detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
 foreach inst $added {
@@ -316,17 +311,10 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $masters $name]} continue
   if {[dict get $masters $name] ne [[$inst getMaster] getName]} continue
-  # The SRAM input diodes stay free to make room; a moved one's net is routed again
-  if {[string match macro_diode_* $name]} continue
   $inst setPlacementStatus LOCKED
   lappend locked $inst
 }
-# Should the rows near the SRAMs be full, the legalizer may go as far as a channel's
-# mouth (800 um) and across a macro column's SRAM (400 um).
-if {[catch {detailed_placement} message]} {
-  puts "legalizing again with a reach of 800 um by 400 um after: $message"
-  detailed_placement -max_displacement {800 400}
-}
+detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
 report_slack exponent_repaired slow

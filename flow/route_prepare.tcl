@@ -3,9 +3,6 @@
 # Join the north and south supply pads to the core ring
 source flow/pad_straps.tcl
 
-# Put an antenna diode beside each SRAM input
-source flow/macro_diodes.tcl
-
 # Keep one pin for each signal port, the bond pad
 # The pad ring leaves a second pin on the I/O cell's pad edge, and the router's pin
 # access stops on a port with two pins (DRT-0302).
