@@ -23,6 +23,22 @@ proc layer_boxes {net_name layer_name} {
   return $boxes
 }
 
+# A net's TopVia2 arrays, between TopMetal1 and TopMetal2
+proc topvia2_arrays {net_name} {
+  set arrays {}
+  foreach swire [[[ord::get_db_block] findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia]} continue
+      set via [$box getBlockVia]
+      if {$via eq "NULL"} { set via [$box getTechVia] }
+      if {[[$via getBottomLayer] getName] eq "TopMetal1" && [[$via getTopLayer] getName] eq "TopMetal2"} {
+        lappend arrays $box
+      }
+    }
+  }
+  return $arrays
+}
+
 # Find a net's ring side above or below the core
 proc ring_side {net_name side} {
   set core [[ord::get_db_block] getCoreArea]
@@ -185,19 +201,13 @@ foreach inst [$block getInsts] {
 }
 set pad_vias 0
 foreach net_name {VDD VSS} {
-  foreach swire [[$block findNet $net_name] getSWires] {
-    foreach box [$swire getWires] {
-      if {![$box isVia]} continue
-      set via [$box getBlockVia]
-      if {$via eq "NULL"} { set via [$box getTechVia] }
-      if {[[$via getBottomLayer] getName] ne "TopMetal1" || [[$via getTopLayer] getName] ne "TopMetal2"} continue
-      foreach pad $pad_boxes {
-        lassign $pad px0 py0 px1 py1
-        if {[$box xMax] > $px0 && [$box xMin] < $px1 && [$box yMax] > $py0 && [$box yMin] < $py1} {
-          odb::dbSBox_destroy $box
-          incr pad_vias
-          break
-        }
+  foreach box [topvia2_arrays $net_name] {
+    foreach pad $pad_boxes {
+      lassign $pad px0 py0 px1 py1
+      if {[$box xMax] > $px0 && [$box xMin] < $px1 && [$box yMax] > $py0 && [$box yMin] < $py1} {
+        odb::dbSBox_destroy $box
+        incr pad_vias
+        break
       }
     }
   }
@@ -251,22 +261,16 @@ foreach inst [$block getInsts] {
 }
 set pin_vias 0
 foreach net_name {VDD VSS} {
-  foreach swire [[$block findNet $net_name] getSWires] {
-    foreach box [$swire getWires] {
-      if {![$box isVia]} continue
-      set via [$box getBlockVia]
-      if {$via eq "NULL"} { set via [$box getTechVia] }
-      if {[[$via getBottomLayer] getName] ne "TopMetal1" || [[$via getTopLayer] getName] ne "TopMetal2"} continue
-      foreach pin $pin_boxes {
-        lassign $pin pin_net px0 py0 px1 py1
-        if {$pin_net ne $net_name} continue
-        if {[$box xMax] > $px0 && [$box xMin] < $px1 && [$box yMax] > $py0 && [$box yMin] < $py1} {
-          puts [format "removed the %s TopVia2 array at (%.2f, %.2f) over a pad's TopMetal2 pin" $net_name \
-            [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
-          odb::dbSBox_destroy $box
-          incr pin_vias
-          break
-        }
+  foreach box [topvia2_arrays $net_name] {
+    foreach pin $pin_boxes {
+      lassign $pin pin_net px0 py0 px1 py1
+      if {$pin_net ne $net_name} continue
+      if {[$box xMax] > $px0 && [$box xMin] < $px1 && [$box yMax] > $py0 && [$box yMin] < $py1} {
+        puts [format "removed the %s TopVia2 array at (%.2f, %.2f) over a pad's TopMetal2 pin" $net_name \
+          [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+        odb::dbSBox_destroy $box
+        incr pin_vias
+        break
       }
     }
   }

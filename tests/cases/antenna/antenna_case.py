@@ -9,7 +9,9 @@ import sys
 
 import klayout.db as db
 
-kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref", "sg13g2_stdcell", "gds", "sg13g2_stdcell.gds")
+sys.path.insert(0, os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
+from kit_cell import layout_with_kit_cell  # noqa: E402
+
 try:
     target = output  # noqa: F821 - given by -rd
     plate = float(side)  # noqa: F821
@@ -17,14 +19,7 @@ except NameError:
     print("antenna_case: FAIL, give output and side")
     sys.exit(1)
 
-library = db.Layout()
-library.read(kit)
-layout = db.Layout()
-layout.dbu = library.dbu
-top = layout.create_cell("antenna_case")
-inverter = layout.create_cell("sg13g2_inv_1")
-inverter.copy_tree(library.cell("sg13g2_inv_1"))
-top.insert(db.CellInstArray(inverter.cell_index(), db.Trans()))
+layout, top = layout_with_kit_cell("sg13g2_stdcell", "sg13g2_inv_1", "antenna_case")
 
 metal2 = layout.layer(10, 0)
 via1 = layout.layer(19, 0)

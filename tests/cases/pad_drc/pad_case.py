@@ -9,7 +9,9 @@ import sys
 
 import klayout.db as db
 
-kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref", "sg13g2_io", "gds", "sg13g2_io.gds")
+sys.path.insert(0, os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
+from kit_cell import layout_with_kit_cell  # noqa: E402
+
 try:
     target = output  # noqa: F821 - given by -rd
     with_array = array == "1"  # noqa: F821
@@ -17,14 +19,7 @@ except NameError:
     print("pad_case: FAIL, give output and array")
     sys.exit(1)
 
-library = db.Layout()
-library.read(kit)
-layout = db.Layout()
-layout.dbu = library.dbu
-top = layout.create_cell("pad_case")
-pad = layout.create_cell("sg13g2_IOPadVdd")
-pad.copy_tree(library.cell("sg13g2_IOPadVdd"))
-top.insert(db.CellInstArray(pad.cell_index(), db.Trans()))
+layout, top = layout_with_kit_cell("sg13g2_io", "sg13g2_IOPadVdd", "pad_case")
 
 if with_array:
     topmetal1 = layout.layer(126, 0)
