@@ -856,7 +856,9 @@ its own I/O cell, as sign-off notes; inside the flow platform's bond pad, up to
 144 Pad.kR markers in each of its orientation variants, the count that the
 bond pad gives alone (TopVia2 under its opening), and one Pad.d1R, a
 recommended rule that it breaks against its own I/O cell's Activ (8.1 um
-against 11.2); and markers within 1 um of a band's cut line. A bond pad
+against 11.2); and markers within 1 um of a band's cut line, told in the cells
+that stand in the bands untransformed (the bands themselves, the clipped seal
+ring and fill cells), whose coordinates are the die's. A bond pad
 variant with more markers than that counts them all. The check lists each
 kind with its count. ``make check-cases`` (in CI) runs both checks on small
 layouts that the project writes (tests/cases): a gate under a 60 um Metal2

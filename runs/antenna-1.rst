@@ -51,6 +51,12 @@ What it gave
   detailed route went from 6,092 violations after the first iteration to 3,245
   after the ninth, about 3% an iteration. The run was stopped there.
 
+For comparison, run pad-vias-2 (the same build without the diodes) reached
+the same first ECO pass with -2.519 ns at the route stage, drove 429 slow SRAM
+inputs from a buffer beside the pin, legalized with the default reach (the
+farthest cell 370.4 um away), rerouted 369 touched nets (1,892 in the global
+route), and its detailed route reached 0 violations at the seventh iteration.
+
 Diagnosis
 ---------
 

@@ -109,3 +109,6 @@ repairs-2,sign-off,0.053,0.0,0.033,,0,854379
 repairs-3,release run,0.053,0.0,0.033,,0,854379
 repairs-3,sign-off --release,0.053,0.0,0.033,,0,854379
 repairs-tests,RTL bench and mutants,,,,,,
+antenna-1,detailed route (diodes at SRAM inputs),-3.584,-32.1,-0.091,,0,
+antenna-1,eco pass 1 (stopped in detailed route),0.150,0.0,0.081,,3245,
+pad-vias-2,detailed route,-2.519,-35.9,-0.092,,0,

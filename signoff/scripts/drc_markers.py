@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # Count the markers of KLayout DRC reports (.lyrdb)
 #
-# drc_markers.py --name NAME [--cut X0,Y0,X1,Y1 ... --die X0,Y0,X1,Y1 --cut-cell PREFIX]
+# drc_markers.py --name NAME [--cut X0,Y0,X1,Y1 ... --die X0,Y0,X1,Y1 --cut-cell REGEX]
 #   [--note RULE=REASON ...] [--cell-note RULE@CELL_REGEX@MAX=REASON ...]
 #   [--max-value RULE_PREFIX=LIMIT ...] REPORT...
 #
@@ -12,7 +12,7 @@
 #    kit cell's own count, measured on the cell alone; a cell with more counts all;
 #  - one within 1 um of a window's cut line (a side of a --cut box that is not on the
 #    die's edge), where clipping, not the layout, makes the shape; these are listed.
-#    Only markers in cells whose name starts with --cut-cell are judged so, since the
+#    Only markers in cells whose name matches --cut-cell are judged so, since the
 #    others' coordinates are their cell's own;
 #  - one of a rule given by --max-value whose largest cumulative metal ratio lies at or
 #    under that limit, listed; a marker of such a rule without a ratio counts.
@@ -157,7 +157,7 @@ def main():
             noted[note] += 1
         elif cell_note:
             in_cell[(rule, cell.split(":")[0], cell_note[2], cell_note[3])] += 1
-        elif options.cut and cell.startswith(options.cut_cell) and near_cut(marker, options.cut, options.die):
+        elif options.cut and re.match(options.cut_cell, cell.split(":")[0]) and near_cut(marker, options.cut, options.die):
             at_cut[rule] += 1
         elif limit is not None and numbers and max(numbers) <= limit:
             under[rule] += 1

@@ -55,8 +55,11 @@ if [ "$clip" = 1 ]; then
       w, h, o, i, h, w - i, w - o, h, o, w, i, h - i, w, h - o }'))
   input="$work/pad_windows.gds"
   topcell=pad_windows
-  # The bands are clipped copies of the chip's top cell, NAME$1 to NAME$4
-  cuts+=(--cut-cell "$(sed -n 's/^pad_windows: .*top cell \([^,]*\), die .*/\1/p' "$work/pad_windows.log")\$")
+  # Markers at a cut line are told only in the cells that stand in die coordinates
+  die_cells=$(sed -n 's/^pad_windows: cells in die coordinates: //p' "$work/pad_windows.log")
+  [ -n "$die_cells" ] || fail "no list of cells in die coordinates in $work/pad_windows.log"
+  pattern=$(printf '%s\n' $die_cells | sed 's/[$.]/\\&/g' | paste -sd'|')
+  cuts+=(--cut-cell "^($pattern)\$")
 else
   input="$gds"
   topcell=$(klayout -b -r "$here/top_cell.py" -rd input="$gds") || fail "no single top cell in $gds"

@@ -44,6 +44,39 @@ four, sign-off leaves one item open, `top_layer`, a row of the tool. Release
 FAIL` on that row alone (29 checks pass), and every project check passes
 (record runs/repairs-3.rst).
 
+Two layout faults that sign-off does not show were found after run repairs-3,
+and two project checks now stand in for what sign-off leaves out:
+
+- TopVia2 in the east and west VDD pads. pdngen's ring join put a TopVia2 array
+  over the own TopMetal2 supply pin of `pad_vdd_0`, `pad_vdd_1` and
+  `pad_vdd_4`, whose cuts overlap the pad's own (TV2.a and TV2.b of the kit's
+  decks). Sign-off's `drc` reads no cut inside a pad. flow/pad_straps.tcl now
+  removes every such array (commit 4474233; record runs/pad-vias-1.rst, where
+  the kit's decks found 1,092 TV2.a and 2,000 TV2.b markers in the pad ring
+  before and none after). `check-pad-drc` runs the kit's main deck and extra
+  rules on the pad ring cut out of the final GDS; on release 1.0's GDS of
+  run pad-vias-2 (finish stage) it counts no marker, and no TV2 marker is left.
+- Antennas on nets into the SRAMs. `check_antennas`, which sign-off's
+  `antenna` runs, sees only the routed wire on such a net, not the SRAM's own
+  wiring up to its gate, and the kit's antenna deck counts a driver that only a
+  higher metal joins. `check-antenna-strict` runs a copy of the kit's deck,
+  made at run time, that counts a diode or driver only from the metal that
+  joins it, on the whole GDS. On release 1.0 rebuilt to the finish stage with
+  the current flow (run pad-vias-2, record runs/pad-vias-2.rst) it fails on one
+  gate inside the CODE SRAM, at 229.0 after Metal3 and 242.7 after Metal4
+  against 200. A diode beside every SRAM input (run
+  antenna-1, record runs/antenna-1.rst) left no SRAM gate over the limit at
+  the finish stage (one logic gate stood at 251.0), but filled the SRAM channels: release 1.0's ECO then had to place
+  cells up to 513 um away and its detailed route did not converge, and
+  the diodes were taken out again. This item stays open.
+
+Both checks run beside the other project checks in `make signoff` and the
+`signoff-1.x` targets, so these now end with a failure for as long as
+`check-antenna-strict` fails. A layout of the current commit was built for
+release 1.0 alone, to the finish stage before its ECO (run pad-vias-2), and
+sign-off was not run on it; releases 1.1 to 1.3 were not rebuilt with the
+TopVia2 fix, and their sign-off figures are still those of run repairs-3.
+
 The open item stands in signoff/pending for each level (`acq_chip`,
 `acq_chip_eco`, `acq_chip_spare` and `acq_chip_repairs`) with its cause: the
 tool counts the 44 signal ports as nets on TopMetal2 because each port's only
@@ -80,6 +113,8 @@ coverage and mutants under `acq_chip_eco`; for release 1.2 the patched bench,
 coverage and mutants under `acq_chip_spare`; for release 1.3 the unit benches
 on the patched RTL (`make repair-unit`) and the patched bench, coverage and
 mutants under `acq_chip_repairs`. No layout of a later release is built in CI.
+`make check-cases` runs check-antenna-strict and check-pad-drc on small layouts
+written by tests/cases, each of which must fail or pass as its case says.
 
 ## Release 1.3
 
@@ -177,6 +212,21 @@ Weaknesses of release 1.3's work, which stay listed:
 - The ECO size has no bar of its own; it is reported (181 cells added and 136 removed in run repairs-2, 317 in all, above the 300 that release 1.2 had as its bar).
 - The repair, route and tail steps of flow/eco_repairs.tcl repeat those of the
   release 1.1 and 1.2 scripts, which stay as they built their databases.
+- Miss: check-antenna-strict fails, on one gate inside the CODE SRAM at 242.7
+  against 200 after Metal4 (release 1.0's finish stage, run pad-vias-2). The
+  flow puts no diode at the SRAM inputs: one at each of them takes about
+  20,200 um2, where the utilization band has 0.01 points left, and it left the
+  SRAM channels unroutable for release 1.0's ECO (run antenna-1).
+- Since the TopVia2 fix, no layout has been built past release 1.0's finish
+  stage, and none has been signed off; `make signoff` ends with a failure
+  while check-antenna-strict fails.
+- check-pad-drc reads the pad ring alone (60 to 370 um inside the die edges);
+  the kit's extra rules are not run on the core. It does not count markers
+  within 1 um of a band's cut line, nor the platform bond pad's own Pad.kR
+  (144 a variant) and Pad.d1R (one a variant, a recommended rule).
+- check-antenna-strict edits the kit's antenna deck at run time with sed and
+  fails if an edit does not take; a ratio up to 220 passes, as the tool
+  documentation allows for this deck.
 
 ![Release 1.3's filled layout, run repairs-2 (run repairs-3 drew the same picture byte for byte)](runs/repairs-2_layout.png)
 
@@ -529,6 +579,15 @@ above Metal5. The project's `check-top-layer` stands in for it. It reads the
 routed database and allows no signal wire or via above Metal5 besides the bond
 pads of the 44 signal ports.
 
+Two of the command's checks pass on faults that the kit's rules and the
+technology's antenna limit would catch, and project checks stand in for them.
+Its `drc` reads no cut inside a pad and leaves the kit's extra rules
+(sg13g2_maximal.drc) out of a release run of this size: `check-pad-drc` runs
+both of the kit's decks on the pad ring cut out of the final GDS. Its `antenna`
+runs `check_antennas` on the routed wires alone: `check-antenna-strict` runs a
+stricter copy of the kit's antenna deck on the whole GDS. Since the command's
+own checks do not fail there, signoff/pending holds no row for them.
+
 Ilmenau-ACQ is implemented flat. `acq_chip` is one level with no hardened
 partitions, so sign-off's flat timing across levels does not apply and its
 `levels` check has nothing to judge. Timing, IR drop and the 2% drop limit are
@@ -540,6 +599,7 @@ judged once on the whole die, with nothing to share out between levels.
 |---|---|
 | `make test` | what CI runs: model self-test, unit benches, bench, coverage and mutants under sign-off for each release (`make bench` for release 1.0, `make eco-bench` on the patched copy of release 1.1, `make spare-bench` on that of release 1.2), flow through global placement with its checks, early sign-off on the placed database |
 | `make cases` | regenerate the bench cases in tests/cases from the model |
+| `make check-cases` | check-antenna-strict and check-pad-drc on the small layouts that tests/cases writes (in `make test`) |
 | `make place` | synthesis, floorplan with pads, macros and grid, global placement |
 | `make cts`, `make route` | the clock tree, then global and detailed routing, each with its clock and slack report |
 | `make eco` | the finish stage with seal ring and fill, then the four ECO passes on the routed database (repair, clock trim, long-net and SRAM-input drivers) and a new GDS; `ECO_START=2`, `3` or `4` starts again at that pass |
@@ -555,7 +615,7 @@ judged once on the whole die, with nothing to share out between levels.
 | `make signoff` | the whole flow to GDS with all three releases, then `signoff run` of `acq_chip_spare` and the project checks on release 1.2's database, `check-spares` and `check-revision` included |
 | `make signoff-1.1` | `signoff run` of `acq_chip_eco` and the project checks on release 1.1's database |
 | `make signoff-1.0` | `signoff run` of `acq_chip` and the project checks on release 1.0's database |
-| `make -f signoff/scripts.mk project-checks` | the project's own checks on a final database and its sign-off run (`CHECK_RESULTS`, `SIGNOFF_RUN`, `DESIGN_JSON`; for release 1.2 also `SPARE_FLOPS=24` and `RELEASE_CHECKS="check-spares check-revision"`, as `make signoff` gives them) |
+| `make -f signoff/scripts.mk project-checks` | the project's own checks on a final database, its GDS and its sign-off run, check-antenna-strict and check-pad-drc beside the others (`CHECK_RESULTS`, `SIGNOFF_RUN`, `DESIGN_JSON`; for release 1.2 also `SPARE_FLOPS=24` and `RELEASE_CHECKS="check-spares check-revision"`, as `make signoff` gives them) |
 | `make handoff`, `make handoff-check` | the hand-off views of release 1.2 in build/handoff/ with their manifest, then each view loaded as its user would |
 | `make pad-list` | runs/pad_list.csv from the final database |
 | `python3 scripts/ir_record.py build/power_work/windows`, `python3 scripts/em_record.py build/power_work/windows/em_elements.tsv` | the drop tables and the ten worst supply elements of each class for the IR and EM records, from the last power-windows check |
