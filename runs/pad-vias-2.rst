@@ -58,9 +58,9 @@ Both checks read ``final/6_final.gds``, the layout before release 1.0's ECO:
        TM2Fil.a 544, V2.c, V3.c and V4.c 16 each). Noted: 765 Pad.fR, 576
        Pad.kR and 4 Pad.d1R in the bond pads. No TV2 marker. A first try that
        flattened the cut cells into their band ran the decks for over 39
-       minutes without ending and was stopped. A run of the whole committed
-       script on this GDS was started at 21:21 UTC; its verdict is not in
-       this record.
+       minutes without ending and was stopped. The whole committed script on
+       this GDS, 21:21 to 21:48 UTC (run_drc.py 1,612 s, exit status 1 for
+       the noted markers): PASS, with the same counts.
 
 For comparison, run antenna-1's route with a diode at every SRAM input gave no
 marker at an SRAM gate on its finish-stage GDS, and one logic gate at 251.0 on
