@@ -62,6 +62,9 @@ Both checks read ``final/6_final.gds``, the layout before release 1.0's ECO:
        this GDS, 21:21 to 21:48 UTC (run_drc.py 1,612 s, exit status 1 for
        the noted markers): PASS, with the same counts.
 
+``make picture``-style drawing of that GDS (``scripts/layout_picture.py``, 800
+px): runs/pad-vias-2_layout.png, release 1.0 before its ECO.
+
 For comparison, run antenna-1's route with a diode at every SRAM input gave no
 marker at an SRAM gate on its finish-stage GDS, and one logic gate at 251.0 on
 Metal2 (record runs/antenna-1.rst).

@@ -112,3 +112,6 @@ repairs-tests,RTL bench and mutants,,,,,,
 antenna-1,detailed route (diodes at SRAM inputs),-3.584,-32.1,-0.091,,0,
 antenna-1,eco pass 1 (stopped in detailed route),0.150,0.0,0.081,,3245,
 pad-vias-2,detailed route,-2.519,-35.9,-0.092,,0,
+pad-vias-1,floorplan GDS pad ring DRC (old pad straps),,,,,3092,
+pad-vias-1,floorplan GDS pad ring DRC (new pad straps),,,,,0,
+pad-vias-2,finish stage (check-pad-drc),,,,,0,

@@ -55,17 +55,20 @@ and two project checks now stand in for what sign-off leaves out:
   the kit's decks found 1,092 TV2.a and 2,000 TV2.b markers in the pad ring
   before and none after). `check-pad-drc` runs the kit's main deck and extra
   rules on the pad ring cut out of the final GDS; on release 1.0's GDS of
-  run pad-vias-2 (finish stage) it counts no marker, and no TV2 marker is left.
+  run pad-vias-2 (finish stage, flow of commit 520e1dc, check of commit
+  f982073) it counts no marker, and no TV2 marker is left.
 - Antennas on nets into the SRAMs. `check_antennas`, which sign-off's
   `antenna` runs, sees only the routed wire on such a net, not the SRAM's own
   wiring up to its gate, and the kit's antenna deck counts a driver that only a
   higher metal joins. `check-antenna-strict` runs a copy of the kit's deck,
   made at run time, that counts a diode or driver only from the metal that
   joins it, on the whole GDS. On release 1.0 rebuilt to the finish stage with
-  the current flow (run pad-vias-2, record runs/pad-vias-2.rst) it fails on one
+  the current flow (run pad-vias-2, flow of commit 520e1dc, record
+  runs/pad-vias-2.rst) it fails on one
   gate inside the CODE SRAM, at 229.0 after Metal3 and 242.7 after Metal4
   against 200. A diode beside every SRAM input (run
-  antenna-1, record runs/antenna-1.rst) left no SRAM gate over the limit at
+  antenna-1, flow of commits 4474233 to bf39a4f, record runs/antenna-1.rst)
+  left no SRAM gate over the limit at
   the finish stage (one logic gate stood at 251.0), but filled the SRAM channels: release 1.0's ECO then had to place
   cells up to 513 um away and its detailed route did not converge, and
   the diodes were taken out again. This item stays open.
@@ -73,7 +76,8 @@ and two project checks now stand in for what sign-off leaves out:
 Both checks run beside the other project checks in `make signoff` and the
 `signoff-1.x` targets, so these now end with a failure for as long as
 `check-antenna-strict` fails. A layout of the current commit was built for
-release 1.0 alone, to the finish stage before its ECO (run pad-vias-2), and
+release 1.0 alone, to the finish stage before its ECO (run pad-vias-2,
+commit 520e1dc; its filled layout is runs/pad-vias-2_layout.png), and
 sign-off was not run on it; releases 1.1 to 1.3 were not rebuilt with the
 TopVia2 fix, and their sign-off figures are still those of run repairs-3.
 
@@ -213,7 +217,8 @@ Weaknesses of release 1.3's work, which stay listed:
 - The repair, route and tail steps of flow/eco_repairs.tcl repeat those of the
   release 1.1 and 1.2 scripts, which stay as they built their databases.
 - Miss: check-antenna-strict fails, on one gate inside the CODE SRAM at 242.7
-  against 200 after Metal4 (release 1.0's finish stage, run pad-vias-2). The
+  against 200 after Metal4 (release 1.0's finish stage, run pad-vias-2,
+  commit 520e1dc). The
   flow puts no diode at the SRAM inputs: one at each of them takes about
   20,200 um2, where the utilization band has 0.01 points left, and it left the
   SRAM channels unroutable for release 1.0's ECO (run antenna-1).
