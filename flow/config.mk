@@ -22,7 +22,9 @@ export ACQ_FLOW_SDC = $(SDC_FILE)
 export ABC_CLOCK_PERIOD_IN_PS = 9433
 
 # Macros and corners
-export ADDITIONAL_LEFS = $(KIT_DIR)/lef/$(SRAM_WIDE).lef $(KIT_DIR)/lef/$(SRAM_SHORT).lef
+# The SRAM LEFs are run-time copies made by flow.mk, each input's gate area scaled so that
+# the antenna check and repair leave room for the SRAM's own wiring (flow/sram_antenna_lef.py)
+export ADDITIONAL_LEFS = $(VIEW_DIR)/$(SRAM_WIDE).lef $(VIEW_DIR)/$(SRAM_SHORT).lef
 export ADDITIONAL_GDS = $(KIT_DIR)/gds/$(SRAM_WIDE).gds $(KIT_DIR)/gds/$(SRAM_SHORT).gds
 # The SRAM views are run-time copies made by flow.mk
 export ADDITIONAL_LIBS = $(VIEW_DIR)/$(SRAM_WIDE)_slow_1p08V_125C.lib $(VIEW_DIR)/$(SRAM_SHORT)_slow_1p08V_125C.lib

@@ -27,6 +27,18 @@ $(FLOW_WORK)/views/%.lib: $(KIT_LIB)/%.lib
 	sed 's/max_capacitance  : "6.4e-14"/max_capacitance  : 0.064/' $< > $@
 	grep -q 'max_capacitance  : 0.064' $@
 
+# Copy the SRAM LEFs
+# check_antennas and repair_antennas count only the routed wire over an SRAM input's
+# gate, not the SRAM's own metal up to it, which the LEF states as the pin's
+# ANTENNAMAXAREACAR (up to 70 of the limit of 200). The copies scale each input's gate
+# area by (200 - that ratio) / 200, so the routed wire gets only the rest of the limit.
+KIT_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef
+VIEWS += $(foreach size,1024x64 512x64,$(FLOW_WORK)/views/RM_IHPSG13_1P_$(size)_c2_bm_bist.lef)
+
+$(FLOW_WORK)/views/%.lef: $(KIT_LEF)/%.lef $(KIT_LEF)/sg13g2_tech.lef flow/sram_antenna_lef.py
+	mkdir -p $(dir $@)
+	python3 flow/sram_antenna_lef.py $(KIT_LEF)/sg13g2_tech.lef $< $@
+
 .PHONY: views synth floorplan place legal repaired placed-timing grt-check check-floorplan ci-placed ci-flow \
   cts route finish eco trunk-widen picture unit-picture
 

@@ -7,8 +7,13 @@ set output $::env(TRIAL_OUTPUT)
 # Routing a database read from .odb with special nets made this way crashes the router,
 # so this session starts from the DEF.
 read_lef $kit/lef/sg13g2_tech.lef
-foreach lef {sg13g2_stdcell sg13g2_io bondpad_70x70 RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist} {
+foreach lef {sg13g2_stdcell sg13g2_io bondpad_70x70} {
   read_lef $kit/lef/$lef.lef
+}
+# The SRAMs' run-time LEF copies of flow.mk, whose input gate areas leave room for the
+# SRAMs' own wiring in check_antennas
+foreach lef {RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist} {
+  read_lef build/flow/views/$lef.lef
 }
 read_def $output/revision_patched.def
 set block [ord::get_db_block]
