@@ -866,6 +866,21 @@ plate and a VDD pad with a grid's via array over its own TopMetal2 pin must
 fail; a gate under a 7.1 um plate (ratio about 209), a lone VDD pad and the
 lone bond pad, with its 144 Pad.kR markers, must pass.
 
+The SRAMs' own wiring from an input pin to its gates already takes part of the
+antenna limit: each input's LEF entry states it as ANTENNAMAXAREACAR, up to
+70.2 of the 200 of the technology LEF's cumulative limit, but
+``check_antennas`` and ``repair_antennas`` count only the routed wire over the
+gate area. The flow therefore reads the SRAMs from run-time copies of their
+LEFs (``flow/sram_antenna_lef.py``, made by ``make views``) in which each
+input's gate area is scaled by (200 - its own ratio) / 200. The routed wire
+then meets the limit over the scaled area exactly when the routed wire and
+the SRAM's own wiring together meet it over the real area, so the route
+stage's antenna repair and each ECO's repair rounds protect these inputs where
+they need it, and sign-off's ``antenna``, which reads the database with these
+masters, judges them the same way. Nothing else in the LEF changes. ``make
+check-cases`` checks the scaling on a small LEF and that an own ratio at the
+limit, or two different limits, stop the script.
+
 ``check-spares`` and ``check-revision`` run from release 1.2 on, which names
 them in ``RELEASE_CHECKS`` together with ``SPARE_FLOPS=24``. The section Spare
 cells describes both.

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# The project's KLayout checks on small cases: each must fail where the case is bad
+# The project's KLayout checks and the SRAM LEF copy on small cases: each must fail where the case is bad
 set -uo pipefail
 work=build/tests/check_cases
 mkdir -p "$work"
@@ -28,6 +28,16 @@ expect fail antenna_60 env ANTENNA_WORK="$work/antenna_60" signoff/scripts/anten
 expect pass antenna_7.1 env ANTENNA_WORK="$work/antenna_7.1" signoff/scripts/antenna_strict.sh "$work/antenna_7.1.gds" antenna_case
 grep -q "not counted: [0-9]* markers of Ant.b_Metal2 at or under the value 220" "$work/antenna_7.1.log" || { echo "check_cases: antenna_7.1 passed without seeing its markers"; failures=$((failures + 1)); }
 expect pass antenna_2 env ANTENNA_WORK="$work/antenna_2" signoff/scripts/antenna_strict.sh "$work/antenna_2.gds" antenna_case
+
+# The SRAM LEF copy: gate areas scaled by (200 - own ratio) / 200; an own ratio at the
+# limit, or two different limits, stop it
+lefs=tests/cases/antenna
+expect pass sram_lef python3 flow/sram_antenna_lef.py $lefs/sram_lef_tech.lef $lefs/sram_lef_macro.lef "$work/sram_lef.lef"
+[ "$(grep -o 'ANTENNAGATEAREA [0-9.]*' "$work/sram_lef.lef" | tr '\n' ' ')" = \
+  "ANTENNAGATEAREA 0.150000 ANTENNAGATEAREA 0.800000 ANTENNAGATEAREA 1.600000 " ] \
+  || { echo "check_cases: sram_lef did not scale the gate areas to 0.15, 0.8 and 1.6"; failures=$((failures + 1)); }
+expect fail sram_lef_full python3 flow/sram_antenna_lef.py $lefs/sram_lef_tech.lef $lefs/sram_lef_macro_full.lef "$work/sram_lef_full.lef"
+expect fail sram_lef_limits python3 flow/sram_antenna_lef.py $lefs/sram_lef_tech_two_limits.lef $lefs/sram_lef_macro.lef "$work/sram_lef_limits.lef"
 
 # Pad DRC: a grid array over a VDD pad's own TopMetal2 pin fails, the pad alone passes
 for array in 1 0; do
