@@ -386,30 +386,38 @@ global_route -end_incremental -congestion_iterations 10 -allow_congestion -verbo
 set route_args [list -output_drc $output/repairs_route_drc.rpt -verbose 1]
 detailed_route {*}$route_args
 
-# Repair antennas on the rerouted nets, up to five rounds
-set rounds 0
-while {[check_antennas] && $rounds < 5} {
-  repair_antennas -ratio_margin 20 -allow_congestion
-  detailed_route {*}$route_args
-  incr rounds
-}
-
-# Route open clock nets again
+# Repair antennas, then route open clock nets again, until both hold
 # The router's repair moves wires of nets that the ECO did not touch, and in release
-# 1.0's repair passes it left clk_core trunk nets open without a marker.
-for {set round 0} {1} {incr round} {
-  set open [net_opens [clock_nets $block]]
-  puts "open clock nets after route $round: [llength $open]"
-  if {![llength $open] || $round == 3} break
-  foreach item $open {
-    lassign $item net line
-    puts "  $line"
-    odb::dbWire_destroy [$net getWire]
+# 1.0's repair passes it left clk_core trunk nets open without a marker. A clock net
+# routed again can break an antenna rule in its turn, so the antenna rounds follow
+# each such route. Each antenna round and each open-net round routes again.
+for {set pass 0} {1} {incr pass} {
+  set rounds 0
+  while {[check_antennas] && $rounds < 5} {
+    repair_antennas -ratio_margin 20 -allow_congestion
+    detailed_route {*}$route_args
+    incr rounds
   }
-  detailed_route {*}$route_args
-}
-if {[llength $open]} {
-  error "[llength $open] clock nets still open: [join [lmap item $open { lindex $item 1 }] {; }]"
+  for {set round 0} {1} {incr round} {
+    set open [net_opens [clock_nets $block]]
+    puts "open clock nets after route $pass.$round: [llength $open]"
+    if {![llength $open] || $round == 3} break
+    foreach item $open {
+      lassign $item net line
+      puts "  $line"
+      odb::dbWire_destroy [$net getWire]
+    }
+    detailed_route {*}$route_args
+  }
+  if {[llength $open]} {
+    error "[llength $open] clock nets still open: [join [lmap item $open { lindex $item 1 }] {; }]"
+  }
+  # No clock net was routed again in this pass, so the antenna rounds' check stands
+  if {$round == 0} break
+  if {$pass == 3} {
+    puts "eco repairs: antenna rounds and open clock nets did not settle in four passes; sign-off's antenna check judges the result"
+    break
+  }
 }
 
 # Fill and connect
