@@ -115,3 +115,5 @@ pad-vias-2,detailed route,-2.519,-35.9,-0.092,,0,
 pad-vias-1,floorplan GDS pad ring DRC (old pad straps),,,,,3092,
 pad-vias-1,floorplan GDS pad ring DRC (new pad straps),,,,,0,
 pad-vias-2,finish stage (check-pad-drc),,,,,0,
+antenna-2,detailed route,-2.954,-36.8,-0.091,,0,
+antenna-2,sign-off,0.133,0.0,0.066,,0,853722

@@ -139,21 +139,21 @@ acq_chip_repairs,bench_pass_d_end_ns,1.65883e+07
 acq_chip_repairs,bench_pass_d_start_ns,1.64936e+07
 acq_chip_repairs,bench_period_cycles,23736
 acq_chip_repairs,bench_search_cycles,556073
-acq_chip_repairs,cell_area_um2,854379
+acq_chip_repairs,cell_area_um2,853722
 acq_chip_repairs,core_area_um2,5.16112e+06
 acq_chip_repairs,die_area_um2,9.9225e+06
-acq_chip_repairs,eco_cells_changed,317
+acq_chip_repairs,eco_cells_changed,318
 acq_chip_repairs,excepted_endpoints,4245
 acq_chip_repairs,exceptions,21
-acq_chip_repairs,hold_slack_ns,0.032806
+acq_chip_repairs,hold_slack_ns,0.066344
 acq_chip_repairs,max_delays_ns,49.433
 acq_chip_repairs,period_ns,9.433
-acq_chip_repairs,power_mw,24.307
+acq_chip_repairs,power_mw,24.2862
 acq_chip_repairs,search_cycles_over_target,-23927
-acq_chip_repairs,setup_slack_ns,0.052966
+acq_chip_repairs,setup_slack_ns,0.133312
 acq_chip_repairs,synth_cells,84830
 acq_chip_repairs,timed_endpoints,42338
-acq_chip_repairs,wire_length_um,4.16859e+06
+acq_chip_repairs,wire_length_um,4.1593e+06
 acq_chip_spare,bench_bist_bank0_end_ns,1.53048e+06
 acq_chip_spare,bench_bist_bank0_start_ns,1.43449e+06
 acq_chip_spare,bench_bist_bank1_end_ns,1.62723e+06

@@ -36,13 +36,18 @@ runs/closure-7_layout.png.
 Release 1.3 is the current design: release 1.2 with two repairs of its RTL
 (a capture restarted with `clk_sample` held, and a start in the cycle after an
 operation's end), a scan tester window, and REVISION 0x0103, made as an ECO on
-release 1.2's final routed database. No release is signed off yet. On all
-four, sign-off leaves one item open, `top_layer`, a row of the tool. Release
+release 1.2's final routed database. No release is signed off yet. On the
+layouts of run repairs-3, sign-off left one item open on all four, `top_layer`,
+a row of the tool. Release
 1.3's clean release run repairs-3 on commit c24be11 rebuilt releases 1.0 to
 1.3 from an empty build folder. Its sign-off ended `SIGNOFF OPEN` on the
 `top_layer` row alone (28 checks pass), the `--release` run ended `SIGNOFF
 FAIL` on that row alone (29 checks pass), and every project check passes
-(record runs/repairs-3.rst).
+(record runs/repairs-3.rst). The latest build, run antenna-2 (commit d5c9096,
+record runs/antenna-2.rst), rebuilt releases 1.0 to 1.3 from an empty build
+folder with the TopVia2 fix and the SRAM antenna model below; its sign-off of
+release 1.3 ended `SIGNOFF FAIL` on `antenna` (one clock net) and `electrical`
+(one SRAM output pin), beside the `top_layer` row.
 
 Two layout faults that sign-off does not show were found after run repairs-3,
 and two project checks now stand in for what sign-off leaves out:
@@ -56,32 +61,41 @@ and two project checks now stand in for what sign-off leaves out:
   before and none after). `check-pad-drc` runs the kit's main deck and extra
   rules on the pad ring cut out of the final GDS; on release 1.0's GDS of
   run pad-vias-2 (finish stage, flow of commit 520e1dc, check of commit
-  f982073) it counts no marker, and no TV2 marker is left.
-- Antennas on nets into the SRAMs. `check_antennas`, which sign-off's
-  `antenna` runs, sees only the routed wire on such a net, not the SRAM's own
-  wiring up to its gate, and the kit's antenna deck counts a driver that only a
-  higher metal joins. `check-antenna-strict` runs a copy of the kit's deck,
-  made at run time, that counts a diode or driver only from the metal that
-  joins it, on the whole GDS. On release 1.0 rebuilt to the finish stage with
-  the current flow (run pad-vias-2, flow of commit 520e1dc, record
-  runs/pad-vias-2.rst) it fails on one
-  gate inside the CODE SRAM, at 229.0 after Metal3 and 242.7 after Metal4
-  against 200. A diode beside every SRAM input (run
-  antenna-1, flow of commits 4474233 to bf39a4f, record runs/antenna-1.rst)
-  left no SRAM gate over the limit at
-  the finish stage (one logic gate stood at 251.0), but filled the SRAM channels: release 1.0's ECO then had to place
-  cells up to 513 um away and its detailed route did not converge, and
-  the diodes were taken out again. This item stays open.
+  f982073) it counts no marker, and no TV2 marker is left. On release 1.3's GDS of run antenna-2 it passes as
+  well, with no TV2 marker.
+- Antennas on nets into the SRAMs. Each SRAM input's own wiring up to its
+  gates takes up to 70.25 of the 200 of the technology LEF's cumulative limit
+  (the input's ANTENNAMAXAREACAR), which `check_antennas` and
+  `repair_antennas` do not count, and the kit's antenna deck counts a driver
+  that only a higher metal joins. The flow reads the SRAMs from run-time
+  copies of their LEFs whose input gate areas are scaled by (200 - own ratio)
+  / 200 (commit 114a53b; design specification, Project checks), so that the
+  route's and the ECOs' antenna repair and sign-off's `antenna` count the
+  whole ratio. `check-antenna-strict` runs a copy of the kit's deck, made at
+  run time, that counts a diode or driver only from the metal that joins it,
+  on the whole GDS. On release 1.0's route-stage GDS it failed in run
+  pad-vias-2 (flow of commit 520e1dc) on one gate inside the CODE SRAM, at
+  242.7 after Metal4 against 200, and passes in run antenna-2 (commit
+  d5c9096): no SRAM gate over 200, one logic gate at 200.05, where a ratio up
+  to 220 may stand. On release 1.3's GDS of run antenna-2 it fails on one
+  clock buffer input alone, at 223.48: no SRAM gate over 200. Release 1.3's sign-off in run
+  antenna-2 failed `antenna` on one clock net, `clknet_2_3_0_core_clk_core`,
+  at 223.22 on Metal3 against 200: the ECO routed open clock nets again after
+  its antenna rounds. Commit cf04523 repeats the rounds after each such
+  route; run alone on run antenna-2's release 1.2 database, it left no
+  antenna violation, but no layout was built with it to GDS, nor signed off.
+  A diode beside every SRAM input (run antenna-1, record runs/antenna-1.rst)
+  filled the SRAM channels so that release 1.0's ECO did not converge, and
+  was taken out again. This item stays open.
 
 Both checks run beside the other project checks in `make signoff` and the
-`signoff-1.x` targets, so these now end with a failure for as long as
-`check-antenna-strict` fails. A layout of the current commit was built for
-release 1.0 alone, to the finish stage before its ECO (run pad-vias-2,
-commit 520e1dc; its filled layout is runs/pad-vias-2_layout.png), and
-sign-off was not run on it; releases 1.1 to 1.3 were not rebuilt with the
-TopVia2 fix, and their sign-off figures are still those of run repairs-3.
+`signoff-1.x` targets, which end with a failure for as long as one of them
+fails. Run antenna-2 signed off release 1.3 alone; its filled layout is
+runs/antenna-2_layout.png. Its sign-off also failed `electrical` on one pin:
+`u_core.u_buf0.macro/A_DOUT[51]` drives 69.27 fF at the slow corner against
+64, over 257 um of unbuffered wire to its register; no ECO repairs it yet.
 
-The open item stands in signoff/pending for each level (`acq_chip`,
+The `top_layer` item stands in signoff/pending for each level (`acq_chip`,
 `acq_chip_eco`, `acq_chip_spare` and `acq_chip_repairs`) with its cause: the
 tool counts the 44 signal ports as nets on TopMetal2 because each port's only
 pin is its bond pad. check-top-layer stands in (no signal wire or via above
@@ -89,7 +103,8 @@ Metal5, 44 ports on their bond pads) and passes. The tool's routing help says
 that ports count towards this limit, which the locked limits set at Metal5 for
 a die whose ports can only stand on TopMetal2 bond pads. It was tried again
 with signoff 1.6d on the layouts of runs closure-3, closure-6, closure-7,
-exponent-3, spare-3, spare-4, repairs-2 and repairs-3 with the same result.
+exponent-3, spare-3, spare-4, repairs-2, repairs-3 and antenna-2 with the same
+result.
 
 IR drop and supply electromigration, the headline, meet their limits with wide
 margins on every release: over all 17 power windows the worst drop is about
@@ -212,19 +227,35 @@ Weaknesses of release 1.3's work, which stay listed:
   that starts; `test=abort_restart` checks two hold points.
 - A capture's end needs one rising edge of `clk_sample` past its last sample;
   the interface specification now says so.
-- The ECO leaves 0.01 points of the utilization band (53.99% of 54.0%).
+- The ECO leaves 0.01 points of the utilization band (53.99% of 54.0%, run
+  repairs-3); run antenna-2's release 1.3 stands at 53.95%.
 - The ECO size has no bar of its own; it is reported (181 cells added and 136 removed in run repairs-2, 317 in all, above the 300 that release 1.2 had as its bar).
 - The repair, route and tail steps of flow/eco_repairs.tcl repeat those of the
-  release 1.1 and 1.2 scripts, which stay as they built their databases.
-- Miss: check-antenna-strict fails, on one gate inside the CODE SRAM at 242.7
-  against 200 after Metal4 (release 1.0's finish stage, run pad-vias-2,
-  commit 520e1dc). The
-  flow puts no diode at the SRAM inputs: one at each of them takes about
+  release 1.1 and 1.2 scripts, which stay as they built their databases; only
+  release 1.3's script repeats its antenna rounds after routing open clock
+  nets again. In run antenna-2, release 1.2's final database has the same
+  clock net over the antenna limit (223.22 on Metal3), and sign-off was not
+  run on releases 1.0 to 1.2.
+- Miss: sign-off's `antenna` fails on release 1.3 in run antenna-2, on
+  `clknet_2_3_0_core_clk_core` at 223.22 against 200 on Metal3. Commit
+  cf04523's ECO script, which repeats the antenna rounds, has been run alone
+  on release 1.2's database, not through GDS, sign-off and the project checks.
+- Miss: sign-off's `electrical` fails on release 1.3 in run antenna-2:
+  `u_core.u_buf0.macro/A_DOUT[51]` drives 69.27 fF against 64 at the slow
+  corner, unbuffered. The ECO scripts print this pin among their max
+  capacitance violations and do not repair it.
+- Miss: check-antenna-strict fails on release 1.3 in run antenna-2, on the
+  input of `clock_gate_feed10913` (`clknet_2_3_0_core_clk_core`) at 223.48
+  against 200 (220 may stand); no SRAM gate is over 200.
+- Miss: check-trunk fails on release 1.3 in run antenna-2, on one Metal2
+  segment of `clknet_leaf_12_core_clk_core`, 2.12 um long and 0.2 um wide,
+  that trunk widening kept at its routed width at a router marker.
+- The SRAM antenna model takes each input's largest own ratio
+  (ANTENNAMAXAREACAR) for every layer, so it asks for more than the strict
+  deck's count on the lower layers. The flow puts no diode at the SRAM inputs
+  beyond what `repair_antennas` inserts: one at each of them takes about
   20,200 um2, where the utilization band has 0.01 points left, and it left the
   SRAM channels unroutable for release 1.0's ECO (run antenna-1).
-- Since the TopVia2 fix, no layout has been built past release 1.0's finish
-  stage, and none has been signed off; `make signoff` ends with a failure
-  while check-antenna-strict fails.
 - check-pad-drc reads the pad ring alone (60 to 370 um inside the die edges);
   the kit's extra rules are not run on the core. It does not count markers
   within 1 um of a band's cut line, nor the platform bond pad's own Pad.kR
@@ -589,8 +620,10 @@ technology's antenna limit would catch, and project checks stand in for them.
 Its `drc` reads no cut inside a pad and leaves the kit's extra rules
 (sg13g2_maximal.drc) out of a release run of this size: `check-pad-drc` runs
 both of the kit's decks on the pad ring cut out of the final GDS. Its `antenna`
-runs `check_antennas` on the routed wires alone: `check-antenna-strict` runs a
-stricter copy of the kit's antenna deck on the whole GDS. Since the command's
+runs `check_antennas` on the routed wires and on what the LEFs say of the cells
+and macros (the flow's SRAM LEF copies give it the SRAMs' own wiring):
+`check-antenna-strict` runs a stricter copy of the kit's antenna deck on the
+whole GDS. Since the command's
 own checks do not fail there, signoff/pending holds no row for them.
 
 Ilmenau-ACQ is implemented flat. `acq_chip` is one level with no hardened
