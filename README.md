@@ -266,6 +266,9 @@ Weaknesses of release 1.3's work, which stay listed:
 
 ![Release 1.3's filled layout, run repairs-2 (run repairs-3 drew the same picture byte for byte)](runs/repairs-2_layout.png)
 
+The latest routed database of release 1.3, run antenna-2's (commit d5c9096,
+not signed off), filled, is runs/antenna-2_layout.png.
+
 ### Targets of release 1.3
 
 Figures are from run repairs-2 (commit 643d111) against release 1.2's clean
